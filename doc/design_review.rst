@@ -1,0 +1,165 @@
+=========================
+Boaster-ATC Design Review
+=========================
+
+The plan was reviewed by working concrete cases through it step by step, against the requirements
+and the sign-off limits. Each failing case below was fixed in the plan, or is kept with the reason
+for no change. Cases R1 to R12 were found in the plan as first written, and S1 to S6 in the plan
+after those fixes. A bench run is named by its plusargs, and a layout result by its record in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A fill wins L1 while engine requests to its page are in L1 and L2. They park at L3 in the
+       cycles in which the first replay reads the single-port park SRAM, so a replay read and its
+       next pointer are lost and the list never drains.
+     - serious
+     - Engine ports get no L1 slot from the cycle in which a fill wins L1 until its replay ends.
+       The park SRAM is read only while a list replays.
+     - ``+test=fill_burst``, pipeline protocol model
+   * - R2
+     - The completion grants R. The replay issues r1 (read), r2 (write, joined after the request was
+       sent) and r3 (read) back to back. r2 returns the entry to send, and r3, already in L2,
+       leaves ahead of r2, or twice if the list still links it.
+     - serious
+     - On such a return to send, the entry's later replays in L1 and L2 are squashed and the list
+       head is set back to r2. A park slot is freed only when its request leaves L3.
+     - ``+test=upgrade``, pipeline protocol model
+   * - R3
+     - A read allocates, and its request word without W waits in the ``ep_treq_`` slice for
+       ready. A write joins meanwhile and W counts as requested. The completion grants no W, and
+       the write faults although the page is writable.
+     - serious
+     - The W and X bits of the loaded word are stored as the sent set. A replayed request that
+       needs a permission outside it causes a new Translation Request, and it faults only when a
+       sent permission was refused.
+     - ``+test=upgrade``
+   * - R4
+     - With 3, 2, 1 or 0 free entries, admission at L1 lets engine requests in for at most 3/4,
+       1/2, 1/4 or none of the cycles, hits included, for a whole PCIe round trip.
+     - serious
+     - Space is checked at L3. A request that finds no space, or whose fault buffer is full, is
+       cancelled with its port's later requests in L1 and L2, and the five-entry port buffer sends
+       them again. Other ports keep one lookup per cycle.
+     - ``+test=full``, pipeline protocol model
+   * - R5
+     - An invalidation of page P is taken with no entry to mark stale. A hit to P enters L1 one
+       cycle behind the invalidation's set read and reads the old tag before the clear is written.
+       The Invalidate Completion leaves while that request waits on ``xlt_ready``. A 256-set walk
+       completes before its last set is cleared in the same way.
+     - serious
+     - The completion waits for the last clear, for every operation that entered L1 before it to
+       leave L3, for every translated request sent until then to be accepted on ``xlt_``, and for
+       every stale entry to be freed.
+     - ``+test=invalidate``, message protocol model
+   * - R6
+     - ``rst_n`` pulses alone while tag 3 is outstanding. Entry 3 is allocated again, to page D, and
+       the old completion for tag 3 fills D with another page's address.
+     - serious
+     - A ``clk`` reset abandons outstanding Translation Requests and Invalidate Requests, and
+       ``rst_n`` is asserted with the endpoint's reset of its ATS state (*Boaster-ATC Integration
+       Notes*, section Endpoint duties). A completion for an entry that is not waiting is dropped
+       and counted.
+     - ``+test=reset_clk``, ``+test=completion``
+   * - R7
+     - Nothing writes the tag banks at reset, so the first lookup reads unknown valid bits and
+       control outputs go unknown. The kit's macro models OR a write into the old word, so a clear
+       to invalid leaves the valid bit set.
+     - serious
+     - After each ``clk`` reset a 256-cycle walk writes invalid words into every set before any
+       port is ready. The testbench and the sign-off use the project's own macro models with plain
+       writes.
+     - ``+test=reset_clk``, ``+test=invalidate``, four-state simulation after reset
+   * - R8
+     - An APB read is acknowledged, and ``rst_n`` then clears the read data and the acknowledge
+       before the APB side samples them, so the access completes OKAY with reset data.
+     - serious
+     - The crossing data registers have no reset. The ``clk`` side acts only on a request that rises
+       after its reset. An access not yet acknowledged while the APB side sees the ``clk`` reset
+       completes with PSLVERR.
+     - ``+test=reset_apb``
+   * - R9
+     - A west column of 40 um holds about 12% density, while the east column, 50 um wide with the
+       park SRAM, needs about 3,800 um² of 4,900 um² (77%) before the clock tree and repair. The
+       park SRAM against the east edge blocks pins.
+     - serious
+     - The west column is about 15 um and the east region about 75 um. The park SRAM is mirrored
+       at the east end of the south row and kept off the east edge.
+     - runs/ placement record, density of the first placement
+   * - R10
+     - Stale marking in the cycle in which an Invalidate Request is accepted starts 640 ps after
+       the clock and needs about 620 ps of range compare across 32 entries, against 501 ps left.
+     - serious
+     - Every input stream enters through a register slice, and entries are marked from the
+       registered request.
+     - runs/ placement record, placed SS timing on the ``ep_inv_`` paths
+   * - R11
+     - An allocation needs two park slots (the request and a new reserved tail), but only one is
+       chosen ahead.
+     - minor
+     - The two lowest free slots are registered a cycle ahead and counted at L3.
+     - ``+test=full``
+   * - R12
+     - The sign-off cell setting of 100,000, with the allowed ratio of 1.5, lets synthesis reach
+       150,000 cells against the planned 50,000.
+     - noted
+     - No change. The 50,000 figure is an estimate, and synthesis settings alone move a count by
+       half, so the locked setting is a ceiling at twice the estimate. The size is set by
+       ``TRACKER_DEPTH`` at the first synthesis and the count is reported against 50,000.
+     - runs/ synthesis record, cell count of the first synthesis
+   * - S1
+     - Only a successful completion filled, so a stale or denied entry had no fill in L1 and never
+       started the engine-port hold. Its first replay read of the single-port park SRAM could meet
+       an engine request's park write.
+     - serious
+     - Every completion passes L1 as a fill operation, and its bank write is suppressed for a stale
+       entry or a failed status. The hold then always comes before the first replay read.
+     - ``+test=fill_burst``
+   * - S2
+     - Privilege was merged like a permission, so a request could fault falsely behind one of the
+       other mode, or a user request could be granted a privileged page.
+     - serious
+     - Privilege is part of the translation key. A user and a privileged request to one page have
+       separate entries and separate cached translations.
+     - ``+test=upgrade``
+   * - S3
+     - An invalidation waits for the Translation Completion of an entry that it made stale. An
+       endpoint that keeps that completion behind further Invalidate Requests, which the block does
+       not take yet, deadlocks, since PCIe does not let a completion pass a posted request.
+     - serious
+     - Endpoint duty (*Boaster-ATC Integration Notes*, section Endpoint duties). The endpoint
+       stores up to 32 Invalidate Requests so that a low ``ep_inv_ready`` never delays
+       ``ep_tcpl_``. The block takes ``ep_tcpl_`` whenever it is out of reset and accepts either
+       order.
+     - ``+test=invalidate``, whose endpoint model follows the duty
+   * - S4
+     - The Invalidate Completion could be forwarded while translated accesses to the old page were
+       still in flight beyond ``xlt_``.
+     - serious
+     - Endpoint duty (*Boaster-ATC Integration Notes*, section Endpoint duties). The endpoint holds
+       the Invalidate Completion behind earlier translated reads and writes.
+     - *Boaster-ATC Integration Notes*, since the block cannot see it. ``+test=invalidate`` checks
+       the block's part.
+   * - S5
+     - A short ``clk`` reset could go unseen by the APB side and leave an access hanging, or clear
+       an acknowledge already given, so that a write that took effect completed as failed.
+     - serious
+     - The ``clk`` reset state, seen by both sides of the crossing, lasts through the 256-cycle
+       walk. The minimum reset lengths are specified, and the acknowledge is held through a reset
+       while its request is high.
+     - ``+test=reset_apb``
+   * - S6
+     - A completion for a page larger than 4 KiB (size bit set) gave a wrong physical address,
+       because the translated address bits below the page size encode the size.
+     - serious
+     - The completion's size is decoded, and the translated address bits below it are replaced by
+       the virtual address bits when the entry is written.
+     - ``+test=completion``

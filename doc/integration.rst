@@ -1,0 +1,186 @@
+=============================
+Boaster-ATC Integration Notes
+=============================
+
+Boaster-ATC is delivered to the chip's top level as one flat hard block in ASAP7, with its nine
+SRAM macros inside. The top sees the block's pins on its four edges, two clocks, two resets, the
+scan ports and the M9 supply straps. Two databases are handed off, the frozen one built with the
+kit as installed and the ECO that follows the kit update. Both have the same outline and pins.
+The ports and their behaviour are defined in *Boaster-ATC Interface*, and the design in
+*Boaster-ATC Specification*.
+
+
+Pins and edges
+==============
+
+The engine ports face the engines on the west, and the endpoint and the translated port face the
+endpoint on the east. The die is a 1.4:1 rectangle, wider than tall, sized from the synthesized
+netlist. Its measured size is recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Note
+   * - west
+     - ``eng0_req_`` to ``eng3_req_``, ``eng0_flt_`` to ``eng3_flt_``
+     - 576
+     -
+   * - east
+     - ``xlt_``, ``ep_treq_``, ``ep_tcpl_``, ``ep_inv_``, ``ep_icpl_``
+     - 626
+     - uses the whole edge
+   * - north
+     - ``apb_``, ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``
+     - 85
+     - ``clk`` at the middle
+   * - south
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     -
+
+Every stream pin is connected straight to a register slice inside the block. The outside share of
+each port's clock period, which the top must meet, is given in *Boaster-ATC Specification*,
+section Timing budget.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Pin
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - 850 MHz (1.176 ns)
+     - 100 MHz (10 ns)
+   * - ``apb_pclk``
+     - 100 MHz (10 ns), asynchronous to ``clk``
+     - 100 MHz (10 ns)
+   * - ``rst_n``
+     - asynchronous, asserted low
+     - held high
+   * - ``apb_presetn``
+     - asynchronous, asserted low
+     - held high
+   * - ``scan_en``
+     - 0
+     - 1
+
+Both resets are synchronized inside the block, so they can be asserted and released at any time
+and in any order. The clock of each domain must run while its reset is asserted, because every
+flop resets synchronously. The minimum lengths are given in *Boaster-ATC Specification*, section
+Resets. After ``rst_n`` the block clears its tag banks for 256 cycles, and no engine or endpoint
+port is ready until that ends.
+
+The eight scan chains are stitched by location in the layout, so ``scan_out`` is tied low in the
+RTL and connected only in the layout's netlist. The ``apb_pclk`` flops are on a chain of their
+own.
+
+
+Endpoint duties
+===============
+
+The block relies on the endpoint for three rules that it cannot enforce at its own ports.
+
+Reset of the ATS state
+    ``rst_n`` must be asserted together with the endpoint's reset of its ATS state, which discards
+    the completions of every Translation Request issued before. A ``clk`` reset abandons the
+    outstanding Translation Requests, and the tracker then reuses their tags. A late completion for
+    an old tag could otherwise fill a new entry with the address of another page. A completion for
+    an entry that is not waiting is dropped and counted, but one that meets a reused tag cannot be
+    told apart.
+
+Invalidate Requests do not hold back completions
+    The endpoint must store up to 32 Invalidate Requests of its own (one for each itag), so that a
+    low ``ep_inv_ready`` never delays ``ep_tcpl_``. The block handles one invalidation at a time,
+    and an invalidation can wait for the Translation Completion of an entry that it made stale.
+    PCIe ordering does not let a completion pass a posted request, so an endpoint that kept
+    completions behind queued Invalidate Requests would deadlock. ``ep_tcpl_ready`` is high
+    whenever the block is out of its reset state, and the block accepts a completion and an
+    Invalidate Request in either order.
+
+Invalidate Completions follow earlier translated accesses
+    The block sends an Invalidate Completion only after every translated request that could use
+    the old translation has been accepted on ``xlt_``. It cannot see those accesses beyond
+    ``xlt_``. The endpoint must therefore hold each Invalidate Completion until the translated
+    reads accepted on ``xlt_`` before it have completed, and send it behind the translated writes
+    accepted before it.
+
+
+Engine duties
+=============
+
+- Tags must be unique across the four engines among the requests in flight, since the translated
+  port carries no engine number.
+- An engine must take its fault words without waiting for its other requests to complete. A
+  request that faults when its completion arrives stalls the whole pipeline while its engine's
+  fault buffer is full.
+
+
+Power
+=====
+
+The block's supply pins are its M9 straps, and the top connects its grid to them. Signals inside
+the block use M1 to M7. The block's own static IR drop is limited to 3% per rail, measured from its
+straps with 3 mW for each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128``. The drop of the
+chip's grid up to the straps adds to it, so the chip's budget has to be shared between the levels.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - View
+     - Content
+     - Corners or modes
+   * - GDS
+     - Final layout, standard cells and SRAM macros merged
+     - one
+   * - LEF
+     - Abstract with outline, pins, M9 supply straps and obstructions
+     - one
+   * - Liberty
+     - Timing model of the block at its pins
+     - slow (SS, 0.63 V, 100 °C) and fast (FF)
+   * - netlist
+     - Verilog of the final layout, with scan chains and macro instances
+     - one
+   * - SPEF
+     - Parasitics of the final layout
+     - the kit's one RC set
+   * - SDC
+     - The block's constraints
+     - func and shift
+
+Each corner's Liberty model is written in a session of its own, from constraints without a driving
+cell on the clock port. With both corners loaded, the fast model would carry the slow
+clock-to-output and hide hold misses at the top, and a driving cell would be counted into every
+arc. Arcs through the SRAM macros rest on their typical-only views with a 10% derate and are
+estimates.
+
+``make signoff`` builds the frozen database and then the ECO from a clean checkout and the
+installed tools, and runs the sign-off on each. The hand-off target of the Makefile writes the
+views above from the same final databases into the build folder. No built view is committed.
+
+The ECO replaces every instance of the cells that the kit update bans and meets the same limits
+under the raised M2 to M5 capacitance, with at least 95% of the other frozen standard cells kept
+in place. The top should integrate the ECO views once the ECO signs off.
+
+
+Sign-off status
+===============
+
+The block is not signed off until ``make signoff`` gives SIGNOFF PASS for both the frozen and the
+ECO configuration and the project's own checks pass. Until then every miss is listed in the
+project's pending list with its figure, and the views handed off are preliminary. The README
+states the current status.
