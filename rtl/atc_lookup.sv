@@ -1,7 +1,7 @@
 module atc_lookup
   import atc_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 48
 ) (
   input  logic                      clk,
   input  logic                      rst,

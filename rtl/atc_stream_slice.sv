@@ -1,5 +1,6 @@
 module atc_stream_slice #(
-  parameter int WIDTH
+  parameter int WIDTH,
+  parameter bit SKID = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -19,9 +20,7 @@ module atc_stream_slice #(
   logic             out_stalled;
   logic             skid_valid_next;
   logic             out_load;
-  logic             skid_load;
   logic             out_clk;
-  logic             skid_clk;
 
   assign in_transfer = in_valid & in_ready;
   assign out_stalled = out_valid & ~out_ready;
@@ -43,7 +42,6 @@ module atc_stream_slice #(
 
   // data registers
   assign out_load = ~out_stalled & (skid_valid | in_transfer);
-  assign skid_load = in_transfer & out_stalled;
 
   atc_clock_gate u_out_gate (
     .clk       (clk),
@@ -52,19 +50,27 @@ module atc_stream_slice #(
     .gated_clk (out_clk)
   );
 
-  atc_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .test_en   (test_en),
-    .gated_clk (skid_clk)
-  );
-
   always_ff @(posedge out_clk) begin
     out_data <= skid_valid ? skid_data : in_data;
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+  // a sink that never stalls needs no skid register
+  if (SKID) begin : g_skid
+    logic skid_clk;
+
+    atc_clock_gate u_skid_gate (
+      .clk       (clk),
+      .enable    (in_transfer & out_stalled),
+      .test_en   (test_en),
+      .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= in_data;
+    end
+  end
+  else begin : g_no_skid
+    assign skid_data = '0;
   end
 
 endmodule

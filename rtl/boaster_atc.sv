@@ -1,7 +1,7 @@
 module boaster_atc
   import atc_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 48
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -675,7 +675,8 @@ module boaster_atc
 
   // completions are always taken, since each writes its entry directly
   atc_stream_slice #(
-    .WIDTH (STREAM_W)
+    .WIDTH (STREAM_W),
+    .SKID  (1'b0)
   ) u_tcpl_slice (
     .clk       (clk),
     .rst       (reset_state),
