@@ -1,0 +1,70 @@
+export DESIGN_NAME = boaster_atc
+export DESIGN_NICKNAME = boaster_atc
+export PLATFORM = asap7
+
+PROJECT_HOME := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_SCRIPTS := $(PROJECT_HOME)/flow
+
+# netlist and libraries
+export SYNTH_NETLIST_FILES ?= $(PROJECT_HOME)/build/synth/boaster_atc.v
+export SDC_FILE = $(PROJECT_HOME)/constraints/boaster_atc_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export FLOORPLAN_UTILIZATION = 0.56
+export FLOORPLAN_ASPECT = 1.4
+# the margin holds the M8 and M9 ring, a micron clear of the outer rails
+export FLOORPLAN_MARGIN = 4.32
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+# 15 um of rows west of the banks, plus the halo
+export FLOORPLAN_WEST_COLUMN = 17
+export FLOORPLAN_PIN_CHANNEL = 10
+export FLOORPLAN_PAIR_GAP = 2
+export FLOORPLAN_PARK_GAP = 4
+export MACRO_HALO = 2
+
+# taps
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 25
+export TAP_ROW_MIN_WIDTH = 14
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_RING_WIDTH = 0.8 0.8
+export PDN_RING_SPACING = 0.5 0.5
+export PDN_RING_OFFSET = 1.0 1.0
+export PDN_M9_WIDTH = 0.4
+export PDN_M9_SPACING = 5.0
+export PDN_M9_PITCH = 10.8
+export PDN_M9_OFFSET = 2.0
+export PDN_V8_CUT_PITCH = 0.114
+export PDN_SRAM_M5_SPACING = 2.04
+export PDN_SRAM_M5_PITCH = 4.32
+export PDN_SRAM_M8_WIDTH = 1.6
+export PDN_SRAM_M8_SPACING = 1.1
+export PDN_SRAM_M8_PITCH = 5.4
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_BAND = 4.32
+export SCAN_ASYNC_PORTS = rst_n apb_presetn
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_placed.tcl

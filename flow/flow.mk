@@ -1,0 +1,68 @@
+include tools/tools.mk
+
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
+
+flow_work := $(abspath $(FLOW_WORK))
+flow_results := $(flow_work)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+flow_logs := $(flow_work)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+flow_reports := $(flow_work)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+flow_objects := $(flow_work)/objects/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+
+# the platform resets DONT_USE_CELLS, so it is given on the command line
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(flow_work) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(flow_work) FLOW_VARIANT=$(FLOW_VARIANT) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  -o $(flow_results)/1_2_yosys.v -o $(flow_results)/1_2_yosys.sdc
+
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
+  FLOW_CONFIG=$(FLOW_CONFIG) SDC_FILE=constraints/boaster_atc_func.sdc \
+  LIMITS=signoff/boaster_atc.limits.toml
+
+# a new netlist starts the layout afresh
+$(flow_results)/1_2_yosys.v: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) $(wildcard flow/*.tcl)
+	rm -rf $(flow_results) $(flow_logs) $(flow_reports) $(flow_objects)
+	mkdir -p $(flow_results)
+	cp $(SYNTH_SDC) $(flow_results)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST) $@
+
+.PHONY: floorplan place ci-place check-floorplan check-floorplan-bad flow-clean
+
+floorplan: $(flow_results)/1_2_yosys.v
+	$(ORFS) $(flow_results)/2_floorplan.odb
+	$(FLOW_ENV) LAYOUT_DB=$(flow_results)/2_floorplan.odb $(PNR_EXE) -exit flow/export.tcl
+
+# through global placement, then the checks that CI holds the layout to
+ci-place: $(flow_results)/1_2_yosys.v
+	$(ORFS) $(flow_results)/3_3_place_gp.odb
+	$(FLOW_ENV) LAYOUT_DB=$(flow_results)/3_3_place_gp.odb $(PNR_EXE) -exit flow/export.tcl
+	$(FLOW_ENV) LAYOUT_DEF=$(flow_results)/3_3_place_gp.def openroad -exit -no_init flow/ci_checks.tcl
+	$(FLOW_ENV) LAYOUT_DEF=$(flow_results)/3_3_place_gp.def openroad -exit -no_init scripts/check_floorplan.tcl
+	tclsh scripts/slvt_share.tcl $(flow_results)/3_3_place_gp.def
+
+# every stage also as DEF, which the open tools and the sign-off read
+place: ci-place
+	$(ORFS) $(flow_results)/3_place.odb
+	for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_1_place_gp_skip_io \
+	  3_2_place_iop 3_4_place_resized 3_place; do \
+	  $(FLOW_ENV) LAYOUT_DB=$(flow_results)/$$stage.odb $(PNR_EXE) -exit flow/export.tcl > $(flow_logs)/$$stage.export.log || exit 1; \
+	done
+	tclsh scripts/slvt_share.tcl $(flow_results)/3_place.def
+	$(FLOW_ENV) LAYOUT_DEF=$(flow_results)/3_place.def LAYOUT_IMAGE=$(flow_work)/3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+check-floorplan:
+	$(FLOW_ENV) LAYOUT_DEF=$(flow_results)/3_3_place_gp.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the check has to reject a configuration that routes signals above the limit
+check-floorplan-bad:
+	$(FLOW_ENV) FLOW_CONFIG=tests/cases/check_floorplan_bad_layers.mk LAYOUT_DEF=$(flow_results)/3_3_place_gp.def \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(flow_reports)/check_floorplan_bad.log 2>&1; test $$? -ne 0
+	grep "FAIL signals may be routed on M8" $(flow_reports)/check_floorplan_bad.log
+
+flow-clean:
+	rm -rf $(flow_results) $(flow_logs) $(flow_reports) $(flow_objects)

@@ -1,0 +1,312 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(LAYOUT_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set failures {}
+
+proc um {value} {
+  return [expr {$value / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+}
+
+# targets of the specification and the floorplan
+set target_utilization 0.56
+set placed_growth 0.10
+set target_aspect 1.4
+set west_column 15.0
+set pin_channel 10.0
+set scan_chains 8
+
+# settings of the flow, and the layer limits
+set settings {}
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+set limits [open $::env(LIMITS)]
+set limits_text [read $limits]
+close $limits
+regexp {top_layer\s*=\s*"(\w+)"} $limits_text -> top_layer
+regexp {top_supply_layer\s*=\s*"(\w+)"} $limits_text -> top_supply_layer
+
+set level_of_top [[$tech findLayer $top_layer] getRoutingLevel]
+set level_of_supply [[$tech findLayer $top_supply_layer] getRoutingLevel]
+if {[[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel] > $level_of_top} {
+  lappend failures "signals may be routed on [dict get $settings MAX_ROUTING_LAYER], above $top_layer"
+}
+if {[dict get $settings FLOORPLAN_UTILIZATION] != $target_utilization} {
+  lappend failures "the floorplan is sized for [dict get $settings FLOORPLAN_UTILIZATION], not $target_utilization"
+}
+if {[dict get $settings SCAN_CHAINS] != $scan_chains} {
+  lappend failures "the flow stitches [dict get $settings SCAN_CHAINS] chains, not $scan_chains"
+}
+
+# outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - $target_aspect) > 0.01} {
+  lappend failures [format "die aspect %.3f, not %.1f" $aspect $target_aspect]
+}
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    lappend cells $inst
+  }
+}
+set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
+if {$utilization < $target_utilization - 0.005 || $utilization > $target_utilization + $placed_growth} {
+  lappend failures [format "utilization %.3f, outside %.2f to %.2f" $utilization $target_utilization \
+    [expr {$target_utilization + $placed_growth}]]
+}
+
+# macros: ways 0 and 1 north, 2 and 3 south, tag mirrored to face its data bank, park at the south-east
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set park $inst
+  } elseif {[regexp {(?:u_(tag|data)([0-3])|\\?\[([0-3])\\?\][./]u_(tag|data))[./]u_macro$} [$inst getName] -> kind way way_index kind_index]} {
+    set bank([string cat $kind $kind_index],[string cat $way $way_index]) $inst
+  }
+}
+if {[llength $macros] != 9 || [array size bank] != 8 || ![info exists park]} {
+  lappend failures "expected eight banks and a park buffer, found [llength $macros] macros"
+} else {
+  set halo [expr {round([dict get $settings MACRO_HALO] * $dbu)}]
+  set row_left [$core xMax]
+  foreach way {0 1 2 3} {
+    set tag $bank(tag,$way)
+    set data $bank(data,$way)
+    if {$way < 2} {
+      set expected {MY R0}
+      set flush [expr {[$core yMax] - [[$tag getBBox] yMax]}]
+    } else {
+      set expected {R180 MX}
+      set flush [expr {[[$tag getBBox] yMin] - [$core yMin]}]
+    }
+    if {[list [$tag getOrient] [$data getOrient]] ne $expected} {
+      lappend failures "way $way banks are [$tag getOrient] and [$data getOrient], not $expected"
+    }
+    if {[um $flush] < 0 || [um $flush] > 0.1} {
+      lappend failures "way $way banks are [um $flush] um off their core edge"
+    }
+    set channel [um [expr {[[$data getBBox] xMin] - [[$tag getBBox] xMax]}]]
+    if {abs($channel - $pin_channel) > 1.0} {
+      lappend failures "way $way pin channel is $channel um"
+    }
+    set row_left [expr {min($row_left, [[$tag getBBox] xMin])}]
+    lappend keep_outs [list [[$tag getBBox] xMax] [[$tag getBBox] yMin] [[$data getBBox] xMin] [[$data getBBox] yMax]]
+  }
+  if {[um [expr {$row_left - [$core xMin] - $halo}]] < $west_column} {
+    lappend failures "west column is [um [expr {$row_left - [$core xMin] - $halo}]] um"
+  }
+  set park_box [$park getBBox]
+  if {[$park getOrient] ne "MY" || [um [expr {[$park_box yMin] - [$core yMin]}]] > 0.1} {
+    lappend failures "park buffer is [$park getOrient] and not flush with the south edge"
+  }
+  if {[$park_box xMin] < [[$bank(data,3) getBBox] xMax] \
+        || [$core xMax] - [$park_box xMax] < [[$park getMaster] getWidth]} {
+    lappend failures "park buffer is not between the south row and the east edge"
+  }
+
+  # keep-outs: no row reaches into a halo or a pin channel, so no cell can be legalized there
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach area $keep_outs {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        lappend failures "row [$row getName] reaches into a keep-out"
+        break
+      }
+    }
+  }
+}
+
+# pin sides, clk at the middle of the north edge
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  switch -glob -- $name {
+    eng* { set side west }
+    ep_* - xlt_* { set side east }
+    apb_* - clk - rst_n { set side north }
+    scan_* { set side south }
+    default { set side none }
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    lappend failures "port $name is not placed"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set found [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" \
+                 : [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+  if {$found ne $side} {
+    lappend failures "port $name is on the $found edge, not the $side"
+  }
+  if {$name eq "clk" && abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) > 0.05 * [$die dx]} {
+    lappend failures "clk is not at the middle of the north edge"
+  }
+}
+
+# scan: every flop a scan flop, chains from scan_in through SI to scan_out, one clock each
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $bterm
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return $driver
+    }
+  }
+  return ""
+}
+proc clock_of {inst} {
+  set source [source_of [[$inst findITerm CLK] getNet]]
+  if {$source ne "" && [string match *dbBTerm* $source]} {
+    return [$source getName]
+  }
+  return ""
+}
+
+set flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master]} {
+    lappend failures "flop [$inst getName] is not a scan flop"
+  } elseif {[string match SDFH* $master]} {
+    lappend flops $inst
+    set source [source_of [[$inst findITerm SI] getNet]]
+    if {$source eq ""} {
+      lappend failures "scan flop [$inst getName] has an open scan input"
+      continue
+    }
+    set from [expr {[string match *dbBTerm* $source] ? [$source getName] : [$source getInst]}]
+    lappend next($from) $inst
+    set source [source_of [[$inst findITerm D] getNet]]
+    if {$source ne "" && ([string match *dbBTerm* $source] ? [$source getName] in [dict get $settings SCAN_ASYNC_PORTS] \
+          : [string match SDFH* [[[$source getInst] getMaster] getName]] && [clock_of [$source getInst]] ne [clock_of $inst])} {
+      set first_stage($inst) 1
+    }
+  }
+}
+set stitched 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port "scan_in\[$chain\]"
+  if {![info exists next($port)] || [llength $next($port)] != 1} {
+    lappend failures "$port does not start exactly one chain"
+    continue
+  }
+  set inst [lindex $next($port) 0]
+  set clock [clock_of $inst]
+  set length 1
+  while {[info exists next($inst)]} {
+    if {[llength $next($inst)] != 1} {
+      lappend failures "chain $chain forks at [$inst getName]"
+      break
+    }
+    set inst [lindex $next($inst) 0]
+    if {[clock_of $inst] ne $clock} {
+      lappend failures "chain $chain mixes $clock and [clock_of $inst] at [$inst getName]"
+    }
+    incr length
+  }
+  set output [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$output eq "" || [string match *dbBTerm* $output] || [$output getInst] ne $inst} {
+    lappend failures "chain $chain does not end on scan_out\[$chain\]"
+  }
+  if {[info exists first_stage($inst)]} {
+    lappend failures "chain $chain ends on the synchronizer stage [$inst getName]"
+  }
+  if {($chain == $scan_chains - 1) != ($clock eq "apb_pclk")} {
+    lappend failures "chain $chain is clocked by $clock"
+  }
+  incr stitched $length
+}
+if {$stitched != [llength $flops]} {
+  lappend failures "chains hold $stitched of [llength $flops] scan flops"
+}
+
+# supply layers: rails on M1 and M2, stacks and SRAM straps on M3 to M7, mesh and pins up to the supply limit
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      set layer [$wire getTechLayer]
+      set level [$layer getRoutingLevel]
+      if {$level > $level_of_supply} {
+        lappend failures "[$net getName] has a wire on [$layer getName], above $top_supply_layer"
+      } elseif {$level >= 3 && $level <= $level_of_top && [$wire getWireShapeType] eq "STRIPE" \
+                  && [$wire getDX] > 0 && [$wire getDY] > 0} {
+        set over_macro 0
+        foreach inst $macros {
+          set box [$inst getBBox]
+          if {[$wire xMin] >= [$box xMin] - $halo && [$wire xMax] <= [$box xMax] + $halo \
+                && [$wire yMin] >= [$box yMin] - $halo && [$wire yMax] <= [$box yMax] + $halo} {
+            set over_macro 1
+          }
+        }
+        if {!$over_macro} {
+          lappend failures "[$net getName] has a strap on [$layer getName] outside the SRAMs"
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $top_supply_layer} {
+          lappend failures "[$net getName] has a pin on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+
+foreach failure [lrange $failures 0 49] {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "[llength $failures] floorplan failures"
+  exit 1
+}
+puts [format "floorplan checks passed: utilization %.3f, aspect %.3f, %d macros, %d scan flops in %d chains" \
+  $utilization $aspect [llength $macros] [llength $flops] $scan_chains]
