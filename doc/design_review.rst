@@ -5,8 +5,8 @@ Boaster-ATC Design Review
 The plan was reviewed by working concrete cases through it step by step, against the requirements
 and the sign-off limits. Each failing case below was fixed in the plan, or is kept with the reason
 for no change. Cases R1 to R12 were found in the plan as first written, and S1 to S6 in the plan
-after those fixes. A bench run is named by its plusargs, and a layout result by its record in
-runs/.
+after those fixes. A bench run is named by its plusargs, a protocol model by its name in
+*Boaster-ATC Protocol Models*, and a synthesis or layout result by its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ runs/.
      - serious
      - Space is checked at L3. A request that finds no space, or whose fault buffer is full, is
        cancelled with its port's later requests in L1 and L2, and the five-entry port buffer sends
-       them again. Other ports keep one lookup per cycle.
+       them again in order once the missing resource shows. Other ports keep one lookup per cycle.
      - ``+test=full``, pipeline protocol model
    * - R5
      - An invalidation of page P is taken with no entry to mark stale. A hit to P enters L1 one
@@ -56,9 +56,9 @@ runs/.
        The Invalidate Completion leaves while that request waits on ``xlt_ready``. A 256-set walk
        completes before its last set is cleared in the same way.
      - serious
-     - The completion waits for the last clear, for every operation that entered L1 before it to
-       leave L3, for every translated request sent until then to be accepted on ``xlt_``, and for
-       every stale entry to be freed.
+     - The completion waits for the last clear, for two pipeline cycles without a stall after it,
+       so that every operation that entered L1 before it has left L3, for every translated word
+       pushed up to then to transfer on ``xlt_``, and for every stale entry to be freed.
      - ``+test=invalidate``, message protocol model
    * - R6
      - ``rst_n`` pulses alone while tag 3 is outstanding. Entry 3 is allocated again, to page D, and
@@ -91,21 +91,23 @@ runs/.
        park SRAM, needs about 3,800 um² of 4,900 um² (77%) before the clock tree and repair. The
        park SRAM against the east edge blocks pins.
      - serious
-     - The west column is about 15 um and the east region about 75 um. The park SRAM is mirrored
+     - The west column is 17 um (15 um of rows and the banks' halo), and the east region takes the
+       rest of the core east of the bank rows (84 um at a depth of 32). The park SRAM is mirrored
        at the east end of the south row and kept off the east edge.
-     - runs/ placement record, density of the first placement
+     - Placement record in runs/, density of each region after placement
    * - R10
      - Stale marking in the cycle in which an Invalidate Request is accepted starts 640 ps after
        the clock and needs about 620 ps of range compare across 32 entries, against 501 ps left.
      - serious
-     - Every input stream enters through a register slice, and entries are marked from the
-       registered request.
-     - runs/ placement record, placed SS timing on the ``ep_inv_`` paths
+     - Every input stream enters through a register slice. Entries are compared with the
+       registered request in the next cycle and marked in the cycle after.
+     - Placement record in runs/, placed SS timing on the ``ep_inv_`` paths
    * - R11
      - An allocation needs two park slots (the request and a new reserved tail), but only one is
        chosen ahead.
      - minor
-     - The two lowest free slots are registered a cycle ahead and counted at L3.
+     - Two free slots are registered a cycle ahead, from an eight-entry pool refilled from the
+       free map, and counted at L3.
      - ``+test=full``
    * - R12
      - The sign-off cell setting of 100,000, with the allowed ratio of 1.5, lets synthesis reach
@@ -114,7 +116,7 @@ runs/.
      - No change. The 50,000 figure is an estimate, and synthesis settings alone move a count by
        half, so the locked setting is a ceiling at twice the estimate. The size is set by
        ``TRACKER_DEPTH`` at the first synthesis and the count is reported against 50,000.
-     - runs/ synthesis record, cell count of the first synthesis
+     - *First synthesis and the tracker depth* (runs/), cell count at each trial depth
    * - S1
      - Only a successful completion filled, so a stale or denied entry had no fill in L1 and never
        started the engine-port hold. Its first replay read of the single-port park SRAM could meet
@@ -155,11 +157,11 @@ runs/.
      - The ``clk`` reset state, seen by both sides of the crossing, lasts through the 256-cycle
        walk. The minimum reset lengths are specified, and the acknowledge is held through a reset
        while its request is high.
-     - ``+test=reset_apb``
+     - ``+test=reset_apb``, ``+test=reset_clk``
    * - S6
      - A completion for a page larger than 4 KiB (size bit set) gave a wrong physical address,
        because the translated address bits below the page size encode the size.
      - serious
      - The completion's size is decoded, and the translated address bits below it are replaced by
-       the virtual address bits when the entry is written.
+       the virtual address bits whenever a fill or a replay uses the entry's result.
      - ``+test=completion``

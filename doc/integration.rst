@@ -15,7 +15,9 @@ Pins and edges
 
 The engine ports face the engines on the west, and the endpoint and the translated port face the
 endpoint on the east. The die is a 1.4:1 rectangle, wider than tall, sized from the synthesized
-netlist. Its measured size is recorded in runs/.
+netlist. At the default ``TRACKER_DEPTH`` of 48 it is estimated at about 210 by 150 um, and the
+placement record in runs/ keeps the measured size. A trial at a depth of 32 gave 198.666 by
+142.020 um.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +44,11 @@ netlist. Its measured size is recorded in runs/.
      - 17
      -
 
-Every stream pin is connected straight to a register slice inside the block. The outside share of
-each port's clock period, which the top must meet, is given in *Boaster-ATC Specification*,
-section Timing budget.
+The pins of the west and east edges are on M4, and those of the north and south edges on M5.
+``clk`` is at the middle of the north edge with ``rst_n`` just west of it, and the APB group lies
+between 60% and 95% of the north edge. Every stream pin is connected straight to a register slice
+inside the block. The outside share of each port's clock period, which the top must meet, is given
+in *Boaster-ATC Specification*, section Timing budget.
 
 
 Clocks and resets
@@ -75,13 +79,16 @@ Clocks and resets
 
 Both resets are synchronized inside the block, so they can be asserted and released at any time
 and in any order. The clock of each domain must run while its reset is asserted, because every
-flop resets synchronously. The minimum lengths are given in *Boaster-ATC Specification*, section
-Resets. After ``rst_n`` the block clears its tag banks for 256 cycles, and no engine or endpoint
-port is ready until that ends.
+flop resets synchronously. At power-up both resets must be asserted, because the acknowledge of
+the APB crossing has no reset and clears only once the APB request is low. The minimum lengths are
+given in *Boaster-ATC Specification*, section Resets. After ``rst_n`` the block clears its tag
+banks, and no engine or endpoint port is ready until 259 ``clk`` cycles after ``rst_n`` rises.
 
 The eight scan chains are stitched by location in the layout, so ``scan_out`` is tied low in the
-RTL and connected only in the layout's netlist. The ``apb_pclk`` flops are on a chain of their
-own.
+RTL and connected only in the layout's netlist. Chains 0 to 6 hold the ``clk`` flops, and chain 7
+(``scan_in[7]`` to ``scan_out[7]``) holds the ``apb_pclk`` flops. The scan flops have only an
+inverted output, so the data inverts at every flop of a chain, and the patterns must allow for it.
+The SRAM macros are not on the chains.
 
 
 Endpoint duties
@@ -119,6 +126,9 @@ Engine duties
 
 - Tags must be unique across the four engines among the requests in flight, since the translated
   port carries no engine number.
+- An engine should drive the PASID field to zero when pasid_valid is 0. The field is part of the
+  translation key in either case, so requests without a PASID that differ in it are cached and
+  requested as separate pages.
 - An engine must take its fault words without waiting for its other requests to complete. A
   request that faults when its completion arrives stalls the whole pipeline while its engine's
   fault buffer is full.
@@ -127,10 +137,13 @@ Engine duties
 Power
 =====
 
-The block's supply pins are its M9 straps, and the top connects its grid to them. Signals inside
-the block use M1 to M7. The block's own static IR drop is limited to 3% per rail, measured from its
-straps with 3 mW for each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128``. The drop of the
-chip's grid up to the straps adds to it, so the chip's budget has to be shared between the levels.
+The block's supply pins are its vertical M9 straps, 0.4 um wide at a 10.8 um pitch, and the top
+connects its grid to them. An M8 and M9 ring runs in the 4.32 um margin around the core, and M8
+inside the block is used only over the SRAMs. Signals inside the block use M1 to M7.
+
+The block's own static IR drop is limited to 3% per rail, measured from its straps with 3 mW for
+each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128``. The drop of the chip's grid up to the
+straps adds to it, so the chip's budget has to be shared between the levels.
 
 
 Hand-off views

@@ -5,7 +5,7 @@ Boaster-ATC Interface
 Boaster-ATC has four engine ports, one translated port, four streams to the PCIe endpoint and an
 APB register port. Every engine and endpoint port is a valid/ready stream in the ``clk`` domain,
 and the APB port is in the ``apb_pclk`` domain. The top module ``boaster_atc`` has one parameter,
-``TRACKER_DEPTH`` (default 32, legal 16 to 48), which sets the number of translations that can be
+``TRACKER_DEPTH`` (default 48, legal 16 to 48), which sets the number of translations that can be
 outstanding. The design behind the ports is described in *Boaster-ATC Specification*, and the
 duties of the chip around the block in *Boaster-ATC Integration Notes*.
 
@@ -153,9 +153,11 @@ The ports are listed in the order of the module header. ``<n>`` is the engine nu
 
 A transfer happens on a rising edge of ``clk`` with valid and ready both high. A source keeps valid
 high and its data stable until the transfer. The block does so on its outputs, except that a
-``clk`` reset drops its output valids, and it expects the same of the sources on its inputs. No
-ready output depends combinationally on a valid input of the same cycle. Reserved bits of the
-endpoint records are driven low by the block and ignored on input.
+``clk`` reset drops its output valids, and it expects the same of the sources on its inputs. Every
+stream port has a two-entry register slice at the pin, which takes a word in every cycle while its
+sink keeps up. Each ready output comes from a flop, so none depends combinationally on a valid
+input. An output's data holds its last word while its valid is low. Reserved bits of the endpoint
+records are driven low by the block and ignored on input.
 
 
 Engine words
@@ -219,10 +221,12 @@ A fault word goes to the engine that sent the request.
 Permissions and faults
 ======================
 
-A request is translated by a page, whose key is (pasid_valid, PASID, priv, va[56:12]). Privilege is
-part of the key and not a permission. A translation, either a cached word or the result of a
-completion, covers a request when its U bit is 0, its Priv bit equals the request's priv, and it
-grants every permission that the access needs.
+A request is translated by a page, whose key is (pasid_valid, PASID, priv, va[56:12]), compared bit
+for bit. The PASID field is part of the key even when pasid_valid is 0, so two requests without a
+PASID but with different PASID fields are two pages. Privilege is part of the key and not a
+permission. A translation, either a cached word or the result of a completion, covers a request
+when its U bit is 0, its Priv bit equals the request's priv, and it grants every permission that
+the access needs.
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +278,10 @@ grants every permission that the access needs.
 
 A request that waited for a completion is judged against that completion in this order: a nonzero
 status (causes 4 to 6), then U (cause 3), then the Priv bit (cause 2), then the permissions. A
-needed permission that the completion lacks and that was not in the Translation Request is not a
-fault. The block then sends a new Translation Request for the page, with the same tag and the union
-of the permissions sent before and those now needed. Only a needed permission that was requested
-and refused faults with cause 2.
+request that the completion does not cover is not faulted if it needs W or X and that bit was not
+in the Translation Request. The block then sends a new Translation Request for the page, with the
+same tag and the union of the permissions sent before and those now needed, and the request waits
+for its completion. Any other request that the completion does not cover faults with cause 2.
 
 
 Endpoint records
@@ -341,13 +345,14 @@ the word is loaded into the output slice, and they become the entry's sent set.
      - reserved
 
 With S = 1 the translation covers 2^(13+k) bytes, where ta bits 12 to 12+k-1 are 1 and bit 12+k is
-0. The block keeps 4 KiB frames only. When a completion is written into its entry, each frame bit
-is
+0. The block keeps 4 KiB frames only. The frame that a completion gives a request, and the frame
+that it writes into the cache, is
 
     frame[i] = mask[i] ? va[i] : ta[i], for i = 12 to 55,
 
-with va the virtual address of the entry, mask[12] = S, and mask[i] = S and ta[i-1:12] all ones,
-for i = 13 to 55. The translated address of a request is then pa = {frame, va[11:0]}.
+with va the virtual address of the request or the page, mask[12] = S, and mask[i] = S and
+ta[i-1:12] all ones, for i = 13 to 55. The translated address of a request is then
+pa = {frame, va[11:0]}.
 
 .. list-table::
    :header-rows: 1
@@ -417,8 +422,8 @@ and the PASID matches, in either mode of privilege.
      - 0
      - pages with pasid_valid = 1 and an equal PASID
 
-The sets read run from (va[19:12] & ~mask[19:12]) to (va[19:12] | mask[19:12]), so one set for a
-4 KiB range and all 256 for 1 MiB and larger.
+The sets read run from (va[19:12] & ~mask[19:12]) to (va[19:12] | mask[19:12]), so a range of
+2^(13+k) bytes reads 2^(k+1) sets, one set for 4 KiB and all 256 for 1 MiB and larger.
 
 .. list-table:: Invalidate Completion (``ep_icpl_data``)
    :header-rows: 1
@@ -451,25 +456,28 @@ completion that succeeds is also written into the cache, so later requests hit, 
 invalidation covered the page while the entry was live.
 
 A Translation Request asks for the permissions that the allocating request needs. When the page
-hit in the cache without them, it also asks for the write and execute permissions of the cached
-word. A request that joins the entry before its Translation Request is loaded for sending adds
-the permissions that it needs.
+hit in the cache with a word that does not cover the request, it also asks for the write and
+execute permissions of that word. A request that joins the entry before its Translation Request is
+loaded for sending adds the permissions that it needs.
 
 Requests to different pages can leave in any order, also from one engine. Requests from one engine
 to one page leave in the order in which they were accepted, on ``xlt_`` and on the engine's fault
-port each. A non-canonical address belongs to no page. Between ``xlt_`` and a fault port, and
-between engines, the order is free for a checker, since it follows the admission to the pipeline,
-which the ports do not show. Translation Requests for different pages can leave in any order, and
-their completions can arrive in any order.
+port each. That holds across a cancel, because the port sends its requests again in order. A
+non-canonical address belongs to no page. Between ``xlt_`` and a fault port, and between engines,
+the order is free for a checker, since it follows the admission to the pipeline, which the ports do
+not show. Translation Requests for different pages can leave in any order, and their completions
+can arrive in any order.
 
 Invalidate Requests are handled one at a time, and their completions leave in the order of the
 requests. An Invalidate Completion is sent only after every translated word that used a
 translation of its range has been accepted on ``xlt_``, where the translation came from the cache
 as it stood when the Invalidate Request was taken or from an entry that was live then.
 
-CTRL[3:0] enables the engine ports. A disabled port is not ready, and requests that it has already
-taken go on. With CTRL[4] low every lookup misses, so each request without a translation
-outstanding for its page allocates an entry, and successful completions still write the cache.
+CTRL[3:0] enables the engine ports. A port drops its ready one ``clk`` cycle after the register
+bank performs the write that disables it, so ready is low before the APB write completes. Requests
+that the port has already taken, in its slice and its buffer, go on. With CTRL[4] low every lookup
+misses, so each request without a translation outstanding for its page allocates an entry, and
+successful completions still write the cache.
 
 Throughput and latency
 ----------------------
@@ -526,13 +534,17 @@ The outcome of each case below is fixed, unless it says that the order is free.
        Its requests, and any that join before it is freed, leave with the completion's result
        before the Invalidate Completion, which therefore waits for that Translation Completion.
    * - An invalidation against a completion already taken (completion first)
-     - The entry is marked stale and its fill is dropped if it has not written the cache. A fill
-       that was written is removed by the invalidation's clear. The requests leave with the
-       completion's result before the Invalidate Completion.
+     - The entry is marked stale, and its fill does not write the cache if it has not yet done
+       so. A fill that was written is removed by the invalidation's clear. The requests leave with
+       the completion's result before the Invalidate Completion.
    * - A page requested again after its stale entry was freed, while the invalidation still runs
      - A new entry is allocated and a new Translation Request is sent. Its fill and the
        invalidation's clear of the set can come in either order, so the new translation may or
        may not stay cached. Either way the requests are translated by the new completion.
+   * - A page allocated into an entry in the cycle in which an invalidation compares the entries
+     - The entry may be marked stale although its page is out of range. Its requests leave with its
+       completion's result, the translation is not cached, and the Invalidate Completion waits for
+       the entry to be freed.
    * - An invalidation that matches nothing
      - The sets of the range are still read, and the completion is sent.
    * - A completion for an entry that is not waiting (a second completion, a tag not in use, a tag
@@ -542,17 +554,22 @@ The outcome of each case below is fixed, unless it says that the order is free.
    * - The tracker or the park buffer full
      - An engine request that needs a new entry (and two park slots) or one park slot, and finds
        none, is cancelled together with the later requests of its port that are already in the
-       pipeline. The port sends them again in order once space frees. CANCEL_COUNT counts the
-       cancel. Other ports go on, and their hits keep one lookup per cycle.
+       pipeline. The port sends nothing until the missing space is free, then sends them again in
+       order. CANCEL_COUNT counts each cancel. Other ports go on, and their hits keep one lookup
+       per cycle.
    * - An engine's fault buffer full
      - An engine request that faults is cancelled as above. A waiting request that faults when its
        completion arrives stalls the whole pipeline until the engine takes a fault word.
    * - ``xlt_ready`` held low
-     - Once the translated buffer is full, the pipeline stalls. Engine ports stop being ready as
-       their buffers fill, and a pending Invalidate Completion waits.
+     - Once the translated buffer (four words behind the output slice) is full, the pipeline
+       stalls at the first engine request that hits, or replayed request that is to be sent. Such
+       an engine request stalls even if its page has an entry that it would wait behind. Engine
+       ports stop being ready as their buffers fill, and a pending Invalidate Completion waits.
    * - A parity error in a way
      - The way misses for that lookup, which can lead to a Translation Request. PARITY_COUNT counts
-       the lookup once. A park word with a parity error is counted and used as read.
+       the lookup once each time it passes the decision, so again when the request is cancelled and
+       sent again. A park word with a parity error is counted and used as read. A fill can take a
+       way whose tag has a parity error, and an invalidation clears such a way.
 
 Resets at the ports
 -------------------
@@ -567,8 +584,8 @@ The minimum lengths of the resets, and their effect inside the block, are given 
    * - Port
      - Outcome of a ``clk`` reset
    * - ``eng<n>_req_``, ``ep_tcpl_``, ``ep_inv_``
-     - Ready is low from the reset until the tag walk ends. A transfer offered in the first cycle in
-       which ready is high again is taken as usual.
+     - Ready is low from the reset until the tag walk ends, 259 ``clk`` cycles after ``rst_n``
+       rises. A transfer offered in the first cycle in which ready is high again is taken as usual.
    * - ``eng<n>_flt_``, ``xlt_``, ``ep_treq_``, ``ep_icpl_``
      - Valid falls without a transfer, and the word is lost.
    * - accepted engine requests
@@ -584,7 +601,9 @@ The minimum lengths of the resets, and their effect inside the block, are given 
 An APB access meets a ``clk`` reset as follows. If the APB slave sees the reset state before the
 acknowledge, the access completes with PSLVERR and has no effect. If it sees the acknowledge first,
 the access completes normally, and a write is then overwritten by the reset values. An access
-started while the reset state is seen completes with PSLVERR.
+started while the reset state is seen completes with PSLVERR. The APB slave sees the end of the
+reset state about two ``clk`` and two ``apb_pclk`` cycles after the walk ends, so an access just
+after the walk can still complete with PSLVERR.
 
 An ``apb_presetn`` alone returns the APB slave to idle, with ``apb_pready`` low until the next
 access. An access in progress is lost at the APB port, and if the register bank had already taken
@@ -595,11 +614,28 @@ behaves as it does alone.
 Registers
 =========
 
-The registers are reached by APB3 at a 12-bit byte address. Every register is 32 bits wide and word
-aligned. ``apb_pready`` stays low while the access crosses into the ``clk`` domain, which takes a
-few ``apb_pclk`` cycles. An address that is not in the map completes with PSLVERR, no effect and
-PRDATA 0. A write to a read-only register that is not cleared by writes is ignored and completes
-OKAY. A register marked "write clears" is cleared by a write of any value.
+The registers are reached by APB3 at a 12-bit byte address, decoded on all 12 bits. Every register
+is 32 bits wide and word aligned. The slave does not use ``apb_penable``, because every access has
+wait states, so PSEL alone marks an access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Access
+     - ``apb_pclk`` cycles, setup cycle included
+   * - alone
+     - 5 (PREADY low in the first three access cycles)
+   * - back to back
+     - 6 each
+   * - while the APB slave sees the ``clk`` reset state
+     - 2, with PSLVERR and no wait state
+
+PREADY is low while the slave is idle. PRDATA and PSLVERR are zero except in the cycle in which
+PREADY is high, and a write returns PRDATA 0. An unaligned address, or one that is not in the map,
+completes with PSLVERR, PRDATA 0 and no effect. A write to ID, STATUS or FAULT_TAG is ignored and
+completes OKAY. A register marked "write clears" is cleared by a write of any value. Bits that the
+tables below do not name read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -661,8 +697,6 @@ OKAY. A register marked "write clears" is cleared by a write of any value.
      - Engine port enable, bit n for engine n
    * - [4]
      - Cache enable
-   * - [31:5]
-     - Read as 0
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -671,16 +705,13 @@ OKAY. A register marked "write clears" is cleared by a write of any value.
    * - Bits
      - Field
    * - [0]
-     - Reset walk busy
+     - Reset walk busy. It always reads 0, because an access during the walk completes with
+       PSLVERR.
    * - [1]
-     - Invalidation busy
+     - Invalidation busy, from the Invalidate Request taken until its completion is loaded for
+       sending
    * - [13:8]
      - Live tracker entries
-   * - others
-     - Read as 0
-
-An access during the reset walk completes with PSLVERR, so a read of STATUS that completes OKAY
-returns bit 0 as 0.
 
 .. list-table:: INJECT
    :header-rows: 1
@@ -689,13 +720,12 @@ returns bit 0 as 0.
    * - Bits
      - Field
    * - [3:0]
-     - Tag bank of way n stores inverted parity on every write while bit n is set
+     - Tag bank of way n stores inverted parity on every fill and clear while bit n is set (the
+       reset walk is not affected)
    * - [7:4]
-     - Data bank of way n stores inverted parity alike while bit 4+n is set
+     - Data bank of way n stores inverted parity on every fill while bit 4+n is set
    * - [8]
-     - Park buffer alike
-   * - [31:9]
-     - Read as 0
+     - Park buffer stores inverted parity on every park write while set
 
 .. list-table:: FAULT_INFO and FAULT_TAG
    :header-rows: 1
@@ -727,7 +757,12 @@ returns bit 0 as 0.
    * - [31]
      - Valid
 
-The counters are 32 bits wide and wrap.
+Each log keeps the first event since its last clear, and a later event sets bit 30 alone. A write
+to FAULT_INFO also clears FAULT_TAG. An event in the cycle of its clear is kept, so the log then
+holds that event with bit 30 at 0, and a counter reads 1.
+
+The counters are 32 bits wide and wrap. An event is counted where the block decides it, so a count
+can lead the transfers at the ports by the words still buffered behind them.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -747,22 +782,23 @@ The counters are 32 bits wide and wrap.
      - Requests that waited behind a live entry, the allocating request not counted
    * - 0x02C
      - TREQ_COUNT
-     - Translation Requests sent
+     - Translation Requests loaded into the ``ep_treq_`` output slice
    * - 0x030
      - TCPL_COUNT
-     - Completions taken into an entry
+     - Completions taken into a waiting entry
    * - 0x034
      - UNEXPECTED_COUNT
-     - Completions dropped because their entry was not waiting
+     - Completions dropped because their tag names no waiting entry
    * - 0x038
      - INV_COUNT
-     - Invalidate Completions sent
+     - Invalidate Completions loaded into the ``ep_icpl_`` output slice
    * - 0x03C
      - FAULT_COUNT
-     - Fault words sent to the engines
+     - Fault words sent to the engines' fault buffers
    * - 0x040
      - PARITY_COUNT
-     - Lookups with a parity error, and park words with one
+     - Engine lookups with a tag parity error in any way or a data parity error in a matching
+       way, and replayed park words with a parity error, each time they pass the decision
    * - 0x044
      - CANCEL_COUNT
-     - Engine requests cancelled for want of space or of fault buffer room
+     - Engine requests cancelled for want of an entry, park slots or fault buffer room

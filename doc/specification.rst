@@ -7,8 +7,9 @@ shared-virtual-memory path. It sits between four fetch engines and the PCIe endp
 sends requests by virtual address, and the block returns each request either translated, on one
 port shared by all engines, or as a fault to the engine that sent it. The cache is 4-way set
 associative with 256 sets of 4 KiB translations. A miss is resolved by an ATS Translation Request
-through the endpoint, and up to ``TRACKER_DEPTH`` translations can be outstanding. The block is
-one flat hard macro in ASAP7 with nine SRAM macros, timed at 850 MHz at the slow corner.
+through the endpoint, and up to ``TRACKER_DEPTH`` translations can be outstanding (48 as built).
+The block is one flat hard macro in ASAP7 with nine SRAM macros, timed at 850 MHz at the slow
+corner.
 
 Ports, words, registers and the order of events seen at the ports are defined in
 *Boaster-ATC Interface*. The duties of the chip around the block are given in
@@ -31,25 +32,25 @@ bank are in the north-east corner.
    * - Unit
      - Function
    * - ``boaster_atc``
-     - Top level, parameter ``TRACKER_DEPTH`` (default 32, legal 16 to 48)
+     - Top level, parameter ``TRACKER_DEPTH`` (default 48, legal 16 to 48)
    * - ``atc_pkg``
      - Word layouts, field positions and shared types
    * - ``atc_engine_port``
-     - Five-entry request buffer of one engine, port register, cancel and resend
+     - Five-entry request buffer and two-entry fault buffer of one engine, cancel and resend
    * - ``atc_arbiter``
-     - L1 arbitration and the engine-port hold during a fill and its replay
+     - L1 arbitration, the fill and replay sequence and its engine-port hold
    * - ``atc_lookup``
-     - Tag and data banks, way compare, parity check, reset walk
+     - Tag and data banks, way compare, parity check, reset walk, translated buffer
    * - ``atc_tracker``
-     - Tracker entries, the L3 decision, Translation Request issue, completion intake
+     - Tracker entries, the L3 decision, the Translation Request queue, completion intake
    * - ``atc_park``
-     - Park SRAM, free-slot map and list links
+     - Park SRAM, free-slot map and slot pool
    * - ``atc_invalidate``
      - Stale marking, set walk and the Invalidate Completion rule
    * - ``atc_stream_slice``
      - Register slice on each stream port
    * - ``atc_apb_slave``
-     - APB3 slave and the ``apb_pclk`` half of the crossing
+     - APB3 slave and both halves of the crossing into the ``clk`` domain
    * - ``atc_registers``
      - Register bank, fault log and counters (``clk`` domain)
    * - ``atc_sram_256x64``, ``atc_sram_256x128``
@@ -59,10 +60,10 @@ bank are in the north-east corner.
    * - ``atc_sync``, ``atc_reset_sync``
      - Two-flop synchronizers for single bits and for the resets
 
-The key of a translation is (pasid_valid, PASID, priv, va[56:12]). Privilege is part of the key
-and not a permission, so a privileged and a user request to one page are two keys. They are
-cached in two ways, tracked in two entries and requested separately. In the rest of this document
-"page" means such a key.
+The key of a translation is (pasid_valid, PASID, priv, va[56:12]), compared bit for bit. The PASID
+field is compared even when pasid_valid is 0. Privilege is part of the key and not a permission, so
+a privileged and a user request to one page are two keys. They are cached in two ways, tracked in
+two entries and requested separately. In the rest of this document "page" means such a key.
 
 
 Lookup pipeline
@@ -77,36 +78,59 @@ requests, fills and invalidation set reads.
 
    * - Stage
      - Work
+   * - S
+     - Input register slice of the engine port.
    * - P
      - Each engine port keeps a request in its five-entry buffer until the request passes L3. The
        oldest entry not yet sent into the pipeline is the port register.
    * - L1
-     - Arbitration among replay, fill and invalidation operations and the four ports, round robin
-       among the ports. The winner's set index (va[19:12]) drives the addresses of all eight banks,
-       and the winner is registered.
+     - Arbitration, in this order: the replay of the running sequence, an invalidation set read, a
+       fill, then the four ports round robin, starting after the port granted last. The winner's
+       set index (va[19:12]) drives the addresses of all eight banks, and the winner is registered.
    * - L2
      - The four tag banks and four data banks are read. Each way compares valid, pasid_valid, PASID,
-       priv and the page tag va[56:20], and checks parity. The hit vector and the hit way's data
-       word are registered.
+       priv and the page tag va[56:20], and checks parity. The tracker entries are searched for the
+       key. The results are registered.
    * - L3
-     - Permission check, search of all tracker entries and the decision. Tracker, park and bank
-       writes happen here.
+     - Permission check and the decision. Tracker, park and bank writes happen here.
    * - O
-     - Output slices of the translated port and the fault ports.
+     - Translated buffer (four entries) or the engine's fault buffer (two entries), then the output
+       slice.
 
-From the port register a hit passes L1, L2, L3 and the output slice in four edges. The latency
-limit for an uncontended hit (*Boaster-ATC Interface*, section Throughput and latency) leaves two
-more cycles, for the input slice and one more stage where a path needs it. The latency of the RTL
-is measured by the workload run of the testbench.
+.. list-table:: Latency without contention
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Cycles
+   * - hit, from the accepting edge to the transfer edge on ``xlt_``
+     - 5
+   * - miss, from the accepting edge to the transfer edge on ``ep_treq_``
+     - 6
+   * - completion accepted on ``ep_tcpl_`` to the first replayed request on ``xlt_``
+     - 8
+   * - Invalidate Request taken from its slice to the start of the set walk
+     - 2
+
+A hit is taken into the input slice at edge 0, written into the port buffer at edge 1, registered
+into L2 at edge 2 and into L3 at edge 3, loaded into the ``xlt_`` output slice at edge 4, and
+transfers at edge 5. The limit is six cycles (*Boaster-ATC Interface*, section Throughput and
+latency).
 
 The banks are single-port. A bank write (fill or invalidation clear) is made at L3, and the
-arbiter leaves L1 empty in the cycle in which a write reaches L3. An invalidation set read enters
-L1 only when no bank write is pending in L2 or L3, so that it reads the banks after the write.
+arbiter grants no bank read in the cycle in which a write reaches L3. An invalidation set read
+enters L1 only when no fill is in L2 or L3 and no bank write is at L3, so it reads the banks after
+the write.
 
-The pipeline stalls as a whole only when the translated output buffer is full or when a replayed
-request must fault to an engine whose fault buffer is full. During a stall the operation in L1
-reads the banks again in every cycle, because the SRAM output is undefined after a cycle with the
-chip enable low.
+The pipeline stalls as a whole in three cases:
+
+- an engine request that hits with a covering word while the translated buffer is full, even if
+  its tracker search would park it,
+- a replayed request that will be sent while the translated buffer is full,
+- a replayed request that will fault while its engine's fault buffer is full.
+
+During a stall the operation in L2 reads its bank or park word again in every cycle, because the
+SRAM output is undefined after a cycle with the chip enable low.
 
 Decision at L3
 --------------
@@ -115,42 +139,50 @@ An engine request is decided in this order:
 
 1. A non-canonical address (va[63:57] not all equal to va[56]) faults with cause 1. No
    Translation Request is sent.
-2. If a live entry has the same key, the request parks behind it (a merge). Needed permissions
-   that the entry has not sent are added to its permissions to request.
+2. If a live entry has the same key, the request parks behind it (a merge). Its needed W and X
+   are added to the entry's permissions to request.
 3. A cache hit whose word covers the access is sent on the translated port. A hit counts only
-   while the cache is enabled and the way has no parity error.
+   while the cache is enabled and the way has no tag or data parity error.
 4. A cache hit whose word has U = 1 faults with cause 3. No request is sent.
 5. Otherwise the request allocates an entry and parks as the first request of its list. The entry
-   requests the needed permissions, and also those of the cached word when the page hit without
-   the needed ones.
+   requests the needed permissions, and also the W and X of the cached word when the page hit.
+
+The search of the entries is made at L2 and registered. The request at L2 is also compared with the
+key of the request at L3, so a request one cycle behind an allocation to its page merges into the
+entry that is being allocated, and a page is not requested twice.
 
 A merge needs one free park slot, and an allocation needs a free entry and two free slots (one for
 the request and one as the new reserved tail). An engine request that finds no space, or whose
-fault finds its engine's fault buffer full, is cancelled at L3. The later requests of the same
-port in L1 and L2 are cancelled with it, and the port sends them again in order once space frees.
-Other ports go on, so hits from other ports keep one lookup per cycle. L3 never waits for tracker
-or park space, because the fills and replays that free space pass through the same stage.
+fault finds its engine's fault buffer full, is cancelled at L3. Its port goes back to its oldest
+request, which is the one cancelled, and its later requests in L1 and L2 are squashed. The port
+sends nothing until the missing resource shows in registers (room in its fault buffer, one chosen
+slot for a merge, or a free entry and two slots for an allocation), and then sends its requests
+again in order. Other ports go on, so hits from other ports keep one lookup per cycle. L3 never
+waits for tracker or park space, because the fills and replays that free space pass through the
+same stage.
 
 A replayed request is checked against its entry's stored result and not against the cache, so
 evictions and fills meanwhile cannot make it loop. It is decided in this order:
 
-1. A nonzero completion status faults with cause 4, 5 or 6.
+1. Completion status 1 faults with cause 4, status 4 with cause 5, any other nonzero status with
+   cause 6.
 2. U = 1 faults with cause 3.
 3. A Priv bit that differs from the request's priv faults with cause 2.
-4. A result that covers the access is sent on the translated port with the stored frame.
-5. If a needed permission that the result lacks was not in the sent set, the entry returns to the
-   send state with the union of the sent and needed permissions. Its later replays in L1 and L2
-   are squashed, and the list head is set back to this request's slot.
-6. Otherwise a sent permission was refused, and the request faults with cause 2.
+4. A result that covers the access is sent on the translated port.
+5. If the access needs W or X and that bit was not in the entry's sent permissions, the entry
+   returns to the send state with the union of its permissions and the needed ones. Its later
+   replays in L1 and L2 are squashed, and the list head is set back to this request's slot.
+6. Otherwise the request faults with cause 2.
+
+Note that step 5 is taken whenever a needed W or X was not sent, even when the bit that the result
+lacks is R. The completion of the new Translation Request then decides.
 
 
 Tracker and park buffer
 =======================
 
 The tracker holds ``TRACKER_DEPTH`` entries. An entry's number is the PCIe tag of its Translation
-Request, so a completion indexes its entry directly. The search at L3 compares the key of every
-live entry and writes the chosen entry in the same cycle, so a second miss to the same page one
-cycle behind sees the entry that the first one wrote, and a page is not requested twice.
+Request, so a completion indexes its entry directly.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +201,7 @@ cycle behind sees the entry that the first one wrote, and a page is not requeste
    * - stale
      - set by an invalidation that covers the page
    * - result
-     - frame pa[55:12], R, W, X, Priv, U and status of the completion
+     - ta[55:12], S, R, W, X, Priv, U and status, as received in the completion
    * - list head and tail
      - park slot numbers
 
@@ -184,63 +216,80 @@ cycle behind sees the entry that the first one wrote, and a page is not requeste
    * - send
      - Allocated, Translation Request not yet loaded into the ``ep_treq_`` output slice.
    * - wait
-     - Translation Request sent, completion outstanding.
+     - Translation Request loaded, completion outstanding.
    * - fill
-     - Completion taken, fill operation queued for the pipeline.
+     - Completion taken, fill operation waiting for L1.
    * - replay
-     - Parked requests are being replayed in arrival order.
+     - The fill has entered L1, and the parked requests are replayed in arrival order.
 
-Entries in the send state are issued on ``ep_treq_`` oldest first, independently of the
-pipeline. When an entry's request word is loaded into the output slice, the W and X bits of that
-word are stored as the entry's sent permissions and the entry moves to wait. Later merges can only
-add to the permissions still to request.
+Translation Requests leave in the order in which their entries entered the send state, by
+allocation or by a return from replay. When an entry's request word is loaded into the output
+slice, the W and X bits of that word are stored as the entry's sent permissions and the entry
+moves to wait. Later merges add only to the permissions still to request.
 
 Every request that misses or lacks a permission is parked, the allocating request included. A
 park word holds the request, its engine number, the slot of the next word and parity. Each live
 entry keeps one reserved empty slot as its tail. A park write stores the request in the reserved
 slot together with the number of a newly reserved slot, which becomes the tail, so no earlier word
-is rewritten. Free slots are kept in a 256-bit map. The free entry and the two lowest free slots
-are chosen a cycle ahead and registered. A slot is freed when its request leaves L3 with a result
-(sent or faulted), so no request is lost or sent twice across a squash. An entry is freed, with
-its reserved tail, when its list is empty.
+is rewritten. With n entries live, at most 256 - n requests can be parked.
+
+Free slots are kept in a 256-bit map. The two slots offered to L3 are registered a cycle ahead and
+come from an eight-entry pool, which is refilled from the map two slots at a time. A search of the
+whole map does not fit in one cycle, so the slots offered are not always the lowest free ones. The
+free entry offered to L3 is also chosen a cycle ahead. A slot is freed when its request leaves L3
+with a result (sent or faulted), so no request is lost or sent twice across a squash. An entry is
+freed, with its reserved tail, when its list is empty.
 
 Completion, fill and replay
 ---------------------------
 
-A completion is written from its input slice straight into the entry that its tag names, if that
-entry is in wait. The translated address is size-decoded as it is written, so the entry and the
-cache hold 4 KiB frames only. A completion for an entry that is not in wait is dropped, counted
-and logged.
+The completion slice has an output register only, because completions never wait. A completion is
+written from it straight into the entry that its tag names, if that entry is in wait. The entry
+keeps the raw translated address and S bit, and the 4 KiB frame is decoded each time a fill or a
+replay uses them (*Boaster-ATC Interface*, section Endpoint records). The cache holds 4 KiB frames
+only. A completion whose tag is at or above ``TRACKER_DEPTH``, or names an entry that is not in
+wait, is dropped, counted and logged.
 
-Every completion, successful or not, then enters L1 as a fill operation for its entry. At L3 the
-fill writes the banks only when the entry is not stale and the status is success. It writes the
-way that already holds the page, else an invalid way, else a way chosen by a free-running counter.
-From the cycle in which the fill wins L1 until the entry's replay ends, the arbiter gives engine
-ports no L1 slot. Every request that can still park behind the entry has then passed L3 before the
-first replay read, so the single-port park SRAM is read only while a list replays, and the drain
-is bounded. The entry then replays its list from the head through L1, with priority over the
-engine ports.
+Every completion, successful or not, then enters L1 as a fill operation for its entry. One fill and
+replay sequence runs at a time, and the lowest-numbered entry in the fill state goes first. The
+sequence is the fill, one idle cycle, then the list, one replay per cycle from the head. While it
+runs, L1 takes nothing else. The engine ports are held from the cycle in which the fill wins L1
+until one cycle after the last replay enters L1, or until a return to send ends the replay. Every
+request that can still park behind the entry has then passed L3 before the first replay read, so
+the single-port park SRAM is read only while a list replays, and the drain is bounded.
+
+At L3 the fill writes the banks only when the entry is not stale and the status is success. It
+writes the way that already holds the page, else the lowest way that is invalid or has a tag parity
+error, else the way named by a free-running 2-bit counter.
 
 
 Invalidation
 ============
 
-Invalidate Requests are handled one at a time in arrival order. When the registered request is
-taken from its input slice, every live entry whose page is in the range is marked stale, and a
-queued fill of a stale entry is dropped. No fill leaves its queue in that cycle. A stale entry
-never fills the cache. It still merges requests for its page and replays its list with its
-result, so that the order of one page holds, and all of those requests leave before the Invalidate
-Completion. Once the stale entry is freed, the next request to the page allocates a new entry.
+Invalidate Requests are handled one at a time in arrival order. The request is taken from its input
+slice and registered. In the next cycle the range and PASID are compared with the key of every
+entry, and in the cycle after that every live entry that matched is marked stale. An entry that
+was allocated between the compare and the marking can be marked as well. That only keeps its
+translation out of the cache and delays the Invalidate Completion.
 
-The invalidation then reads each affected set through the pipeline (one set for a 4 KiB range, all
-256 for 1 MiB and larger) and clears the matching ways at L3. A lookup that entered L1 before a
-set's clear was written can still read the old tag. The Invalidate Completion is therefore sent
-only when all of these hold:
+A stale entry never fills the cache. Its completion still passes L1 as a fill with the bank write
+suppressed, and the entry still merges requests for its page and replays its list with its result,
+so that the order of one page holds. All of those requests leave before the Invalidate Completion.
+Once the stale entry is freed, the next request to the page allocates a new entry.
+
+The invalidation then reads each set of the range through the pipeline and clears the matching
+ways at L3, together with any way that has a tag parity error. The sets run from
+(va[19:12] & ~mask[19:12]) to (va[19:12] | mask[19:12]), so a range of 2^(13+k) bytes reads
+2^(k+1) sets, up to all 256 for 1 MiB and larger. A fill that wrote the cache before the marking is
+removed by this walk, because a set read enters L1 only after the fills in L2 and L3 have written.
+
+A lookup that entered L1 before a set's clear was written can still read the old tag. The
+Invalidate Completion is therefore loaded into its output slice only when all of these hold:
 
 - the last clear has been written,
-- every operation that entered L1 before the last clear has left L3,
-- every translated request sent up to then has been accepted on ``xlt_``,
-- every stale entry has been freed.
+- two pipeline cycles without a stall have passed since, so the operations behind it have left L3,
+- no stale entry is left,
+- every translated word pushed at L3 up to then has transferred on ``xlt_``.
 
 
 Registers
@@ -251,6 +300,10 @@ injection, the fault log, the log of unexpected completions and ten event counte
 receives one-cycle event pulses from the core. The APB slave in the ``apb_pclk`` domain passes
 each access to it over the crossing described under Clocks. The register map is part of
 *Boaster-ATC Interface*.
+
+A CTRL write takes effect in the cycle in which the bank performs the access. A port that it
+disables drops its ready one cycle later, and the requests that the port has already taken, in its
+slice and its buffer, go on.
 
 
 Memories
@@ -263,20 +316,20 @@ Memories
    * - Instance
      - Macro
      - Word
-   * - tag bank, ways 0 to 3 (``u_tag0`` to ``u_tag3``)
+   * - tag bank, ways 0 to 3 (``g_way[n].u_tag``)
      - ``fakeram_256x64``
      - 61 of 64 bits
-   * - data bank, ways 0 to 3 (``u_data0`` to ``u_data3``)
+   * - data bank, ways 0 to 3 (``g_way[n].u_data``)
      - ``fakeram_256x64``
      - 50 of 64 bits
-   * - park buffer
+   * - park buffer (``u_park``)
      - ``fakeram_256x128``
      - 123 of 128 bits
 
 Each macro is reached through its wrapper, and the macro instance inside the wrapper is named
 ``u_macro``. A macro reads in one cycle. Read data is valid after the edge that samples
-``ce_in`` = 1 and undefined after an edge with ``ce_in`` = 0 or a write, and the RTL never uses it
-then. Unused bits are written as zero.
+``ce_in`` = 1 and undefined after an edge with ``ce_in`` = 0, and the RTL never uses it then.
+Unused bits are written as zero.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +379,10 @@ then. Unused bits are written as zero.
      - even parity over [121:0]
 
 Parity is checked on every tag read, and a data word is checked when its way's tag matches. An
-error makes that way a miss and is counted once per lookup. A park word with a parity error is
-counted and still used, since no better copy exists.
+error makes that way a miss. PARITY_COUNT counts each engine lookup that passes L3 with a tag error
+in any way or a data error in a matching way, so a request that is cancelled and sent again counts
+again. Fill and clear reads are not counted, since they overwrite such a way. A park word with a
+parity error is counted when its replay passes L3 and is still used, since no better copy exists.
 
 After every ``clk`` reset a walk writes the all-zero word (valid 0, parity 0) into all 256 sets of
 the four tag banks. It takes 256 cycles, and no engine or endpoint port is ready until it ends.
@@ -351,22 +406,36 @@ Clocks
      - Domain
    * - ``clk``
      - 1.176 ns (850 MHz) in func, 10 ns in shift
-     - Everything but the APB slave
+     - Everything but the APB side of the slave
    * - ``apb_pclk``
      - 10 ns, asynchronous to ``clk``
-     - APB slave and its half of the crossing
+     - APB side of the slave and of the crossing
 
 The APB slave passes each access to the register bank over a four-phase request and acknowledge
-handshake, with an ``atc_sync`` on each direction. The address, write data and write flag are
-held stable on the ``apb_pclk`` side while the request is high, and the read data and error are
-held on the ``clk`` side while the acknowledge is high. These crossing data registers have no
-reset, so a reset cannot change them under a pending acknowledge. The synchronized reset state of
-the ``clk`` domain reaches the APB slave through another ``atc_sync``. Every path between the
-domains is bounded to one ``clk`` period (1.176 ns) and has no hold check.
+handshake, with an ``atc_sync`` on each direction.
+
+On the APB side a request is started when PSEL is seen while the slave is idle, the ``clk`` reset
+state is not seen and the acknowledge is seen low. The address, write data and write flag are
+captured then and held while the request is high. While the request is high, a seen acknowledge
+completes the access normally, and otherwise a seen reset state completes it with PSLVERR and PRDATA
+0. The acknowledge wins when both are seen in one cycle.
+
+On the ``clk`` side the access is performed when the request is seen, the side is armed, the
+acknowledge is low and the domain is out of its reset state. The side is disarmed in the reset
+state and armed again when it sees the request low outside it, so it acts only on a request that
+rises after its reset. The read data and error are captured with the access. The acknowledge has no
+reset and falls only after the request falls.
+
+The reset state passes two ``clk`` flops before its synchronizer, so it reaches the APB side at
+least two ``clk`` cycles behind any acknowledge given before the reset, and an acknowledged access
+never ends in an error. The crossing data registers have no reset, so a reset cannot change them
+under a pending acknowledge. The crossing assumes ``clk`` at 1.176 ns and a delay of at most one
+``clk`` period on every path between the domains, which the constraints bound to 1.176 ns with no
+hold check.
 
 Clock gates are instances of ``atc_clock_gate``, a wrapper around ``ICGx1_ASAP7_75t_R`` with its
 test enable ``SE`` tied to ``scan_en``. They gate the tracker entries, the park bookkeeping, the
-stream buffers and the register bank.
+pipeline registers, the buffers and stream slices, and the register bank.
 
 
 Resets
@@ -375,10 +444,14 @@ Resets
 ``rst_n`` passes through an ``atc_reset_sync`` clocked by ``clk``, and ``apb_presetn`` through
 its own ``atc_reset_sync`` clocked by ``apb_pclk``. Both are asserted low. Every other flop resets
 synchronously, because the ASAP7 scan flops have no asynchronous reset. The two resets can be
-asserted together or alone, in any order.
+asserted together or alone, in any order. At power-up both must be asserted, because the
+acknowledge of the crossing has no reset and clears only once the APB request is low.
 
-The reset state of the ``clk`` domain is its synchronized reset or the tag walk that follows it,
-so it lasts more than 256 ``clk`` cycles.
+The reset state of the ``clk`` domain is its synchronized reset or the tag walk that follows it.
+The engine and endpoint ports become ready 259 ``clk`` cycles after ``rst_n`` rises (two in the
+synchronizer, 256 of walk and one to load the ready registers). The APB side sees the end of the
+reset state about two ``clk`` and two ``apb_pclk`` cycles later, so an APB access just after the
+walk can still complete with PSLVERR.
 
 Reset of the clk domain alone
 -----------------------------
@@ -392,11 +465,6 @@ Reset of the clk domain alone
 - No engine or endpoint input is ready until the walk ends.
 - The APB slave completes an access that was not acknowledged while it sees the reset state with
   PSLVERR and no effect. An access acknowledged before completes normally.
-- The ``clk`` side acts only on a request that it sees rise after its reset state has ended, so it
-  must first see the request low.
-- The ``clk`` side's acknowledge is not cleared by the reset while the request that it answers is
-  still high. It falls only after the request falls, so an acknowledged access always completes
-  normally.
 
 A write acknowledged just before the reset is overwritten by the reset values, and a read has no
 side effect, so the registers agree with either outcome at the APB port.
@@ -426,16 +494,18 @@ Minimum lengths
      - 4 rising edges of ``apb_pclk``
      - ``apb_pclk``
 
-Four edges suffice for either domain. The first edge can sample the asynchronous reset while it
-changes, the next two carry it through the synchronizer, and the fourth applies it to every flop
-of the domain at once. All state is reset in that one edge, so the pipeline, slices and buffers
-need no extra cycles to drain. The tag walk is started by the synchronized reset and counts its
-256 cycles on its own, so it does not depend on the length of ``rst_n``. A new ``rst_n`` during
-the walk starts it again. The APB crossing does not depend on the length either. The reset state
-lasts more than 256 ``clk`` cycles (301 ns), or 30 ``apb_pclk`` cycles, so the APB slave sees it
-through its synchronizer in every case. An ``apb_presetn`` alone is settled by the handshake,
-because the ``clk`` side keeps its acknowledge until it sees the request low and the APB slave waits
-for the acknowledge to fall.
+Four edges with the reset low give at least three edges of internal reset, since the first can be
+lost in the synchronizer. One edge of internal reset is enough, because all state of the domain
+resets in that edge, and the pipeline, slices and buffers need no cycles to drain. The tag walk is
+started by the internal reset and counts its 256 cycles on its own, so it does not depend on the
+length of ``rst_n``, and a new ``rst_n`` during the walk starts it again. The reset state lasts
+more than 256 ``clk`` cycles (301 ns, or 30 ``apb_pclk`` cycles), so the APB side sees it through
+its synchronizer in every case.
+
+The handshake needs no particular length of either reset. After an ``apb_presetn`` the abandoned
+handshake settles within four ``clk`` periods and two crossing delays (about 7.1 ns), less than
+one ``apb_pclk`` period, because the ``clk`` side keeps its acknowledge until it sees the request
+low and the APB slave waits for the acknowledge to fall.
 
 
 Modes
@@ -459,10 +529,12 @@ Modes
      - both 10 ns
 
 The scan ports are declared in the RTL, with ``scan_out`` tied low. The flops are replaced by scan
-flops after the floorplan, and eight chains are stitched by location after the first global
-placement. The ``apb_pclk`` flops form a chain of their own, and no chain ends on the first stage
-of a synchronizer. The clock gates pass the clock in shift because their test enable is
-``scan_en``.
+flops (SDFH) after the floorplan, and eight chains are stitched by location after the first global
+placement. Chains 0 to 6 take the ``clk`` flops in seven strips from west to east, and chain 7
+(``scan_in[7]`` to ``scan_out[7]``) takes the ``apb_pclk`` flops. The SDFH cell has only an
+inverted output, so the data inverts at every flop of a chain. Each first stage of a synchronizer
+is stitched just before its second stage, so no chain ends on one. The clock gates pass the clock
+in shift because their test enable is ``scan_en``.
 
 
 Timing budget
@@ -532,7 +604,9 @@ buffers, wire and the slice flop's own setup or clock-to-output. No logic is all
 
 The inside share is the period less the outside delay and the setup uncertainty, and the last
 column divides it by the late derate of 1.05. The minimum outside delay is 0 ps on every port, so
-an input must reach its first flop later than that flop's hold time plus 10 ps.
+an input must reach its first flop later than that flop's hold time plus 10 ps. In func the resets
+and the scan ports carry no clocked data. Their paths are bounded to one ``clk`` period (1.176 ns)
+and have no hold check, and the shift mode times the scan ports at half the 10 ns period.
 
 Inside the ``clk`` domain a register-to-register path has 1,141 ps after the setup uncertainty,
 or about 1,087 ps of nominal delay after the derate, including the flops' own clock-to-output
@@ -544,7 +618,7 @@ and setup. The paths that bind are at the macros:
 
    * - Path
      - Share left for logic and wire
-   * - macro read data to the L2 registers (way compare, parity, hit vector)
+   * - macro read data to the L3 registers (way compare, parity, hit vector)
      - 1,141 − 240 = 901 ps, about 858 ps nominal
    * - L1 arbitration to the macro address and control pins
      - 1,141 − 50 = 1,091 ps, about 1,039 ps nominal, less the spread between the macro and flop
@@ -552,8 +626,8 @@ and setup. The paths that bind are at the macros:
    * - any flop to a macro input, hold
      - at least 50 + 10 = 60 ps beyond the clock skew, which calls for delay buffers in the pin
        channels
-   * - tracker search and decision at L3
-     - the full 1,141 ps, for the compare against every entry and the write of the chosen one
+   * - tracker search at L2 and decision at L3
+     - the full 1,141 ps each, for the compare against every entry and the write of the chosen one
 
 The figures that involve the macros rest on typical-only views and are estimates.
 
@@ -561,7 +635,7 @@ The figures that involve the macros rest on typical-only views and are estimates
 Size
 ====
 
-The size is set by ``TRACKER_DEPTH``. The flop estimate at the planned depth of 32 is:
+The size is set by ``TRACKER_DEPTH``. Before synthesis the flops were estimated at a depth of 32:
 
 .. list-table::
    :header-rows: 1
@@ -582,54 +656,44 @@ The size is set by ``TRACKER_DEPTH``. The flop estimate at the planned depth of 
    * - total (estimate)
      -
      - 8,500
-   * - **measured at first synthesis**
-     - **see runs/**
-     - **see runs/**
 
-With scan flops at 0.36 um² and other cells at about 0.07 um², 50,000 cells give the standard-cell
-area below. Utilization counts cells and macros over the core.
+With scan flops at 0.36 um² and other cells at about 0.07 um², 50,000 cells were expected to give
+about 6,000 um² of standard cells beside 7,022 um² of SRAM (8 x 16.72 x 42 + 16.72 x 84). At the
+first synthesis the cells were counted and ``TRACKER_DEPTH`` was set, within 16 to 48, to come
+nearest 50,000 cells:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 50
 
-   * - Item
-     - Estimate
-     - Unit
-   * - scan flops, 8,500 x 0.36
-     - 3,060
-     - um²
-   * - other cells, 41,500 x 0.07
-     - 2,905
-     - um²
-   * - standard cells
-     - about 6,000
-     - um²
-   * - SRAM, 8 x 16.72 x 42 + 16.72 x 84
-     - 7,022
-     - um²
-   * - core at 56% utilization
-     - 23,250
-     - um²
-   * - core at 1.4:1
-     - 180 x 129
-     - um
-   * - **measured at first synthesis**
-     - **see runs/**
-     -
+   * - ``TRACKER_DEPTH``
+     - Cells
+   * - 32
+     - 39,316
+   * - 44
+     - 46,959
+   * - 48
+     - 49,582
 
-At the first synthesis the cells are counted and ``TRACKER_DEPTH`` is set, within 16 to 48, to
-come nearest 50,000 cells. The die is then sized from the synthesized netlist. The sign-off cell
-ceiling is 100,000, twice the estimate, because synthesis settings alone can move a count by half.
+The default is therefore 48. At a depth of 32 synthesis gives 11,496 flops, about a third above the
+estimate, and at 48 it gives 13,928 flops and 7,893 um² of standard cells. The run record
+*First synthesis and the tracker depth* in runs/ gives the flops, clock gates, area and slack of
+each depth. The sign-off cell ceiling is 100,000, twice the estimate, because synthesis settings
+alone can move a count by half.
 
 
 Floorplan
 =========
 
-The die is a 1.4:1 rectangle, wider than tall, sized for 56% starting utilization from the
-synthesized netlist and never grown afterwards. At the estimate the core is about 180 um by
-129 um. Macros take 30% of it, so the standard cells start at about 37% of the area between them.
-Data flows from west to east.
+The die is a 1.4:1 rectangle, wider than tall. The core is sized for 56% starting utilization from
+the synthesized netlist, with each flop counted at the size of its scan flop, and never grown
+afterwards. A 4.32 um margin around the core holds the power ring. Data flows from west to east.
+
+At a depth of 32 the netlist counted 14,180 um² this way, with the SRAMs at their LEF outlines,
+which gave a core of 190.026 by 133.380 um and a die of 198.666 by 142.020 um (1.399:1), placed at
+57.8% utilization. The scan flops add about 0.073 um² per flop, so the same rule gives about
+15,930 um² at 48 and a core of about 201 by 141 um. That figure is an estimate, and the placement
+record in runs/ keeps the measured one.
 
 .. list-table::
    :header-rows: 1
@@ -637,30 +701,31 @@ Data flows from west to east.
 
    * - Region
      - Content
-   * - west column, about 15 um
-     - Engine port buffers and the arbiter, beside the engine pins.
+   * - west column, 17 um
+     - Engine port buffers and the arbiter, beside the engine pins (15 um of rows and the 2 um
+       halo of the banks).
    * - north macro row
      - Ways 0 and 1, flush with the north core edge.
    * - south macro row
-     - Ways 2 and 3, flush with the south core edge.
+     - Ways 2 and 3, flush with the south core edge, then the park SRAM.
    * - band between the rows
-     - L1 to L3, about 45 um high at the estimate (129 um less two 42 um rows).
-   * - east region, about 75 um
+     - L1 to L3, the core height less two 42 um rows (49 um at a depth of 32).
+   * - east region
      - Tracker, park controller, invalidation unit and stream slices, with the L3 decision at the
        band's east end beside the tracker. APB slave and registers in the north-east corner.
 
 The ``fakeram_256x64`` is 16.72 um wide and 42 um high, with all its pins on one 42 um edge (M4),
 read data at one end and address, control and clock at the other. Within a row each way's tag and
-data banks face each other across a shared pin channel of about 10 um, the left one mirrored. A
-row of two ways is then 4 x 16.72 + 2 x 10 = 87 um long, which leaves about 78 um for the east
-region. The read-data pins are at the end of each macro nearest the band, so the north row is not
-flipped and the south row is flipped in y. In DEF terms the left and right macros of a way are
-FN and N in the north row, and S and FS in the south row.
+data banks face each other across a shared pin channel of 10 um, the tag bank mirrored, and the
+two ways of a row stand 2 um apart. A row is then 4 x 16.72 + 2 x 10 + 2 = 88.9 um long. The
+read-data pins are at the end of each macro nearest the band, so the north row is not flipped and
+the south row is flipped in y. In DEF terms the tag and data banks of a way are FN and N in the
+north row, and S and FS in the south row.
 
-The tracker's flops and compare logic need about 3,800 um², under 50% of the east region. The park
-SRAM (16.72 um by 84 um) stands at the east end of the south row, flush with the south edge, and
-mirrored so that its pins face east into the tracker. It is kept off the east edge, which needs its
-full length for the 626 pins of the endpoint streams and the translated port.
+The park SRAM (16.72 um by 84 um) stands 4 um east of the south row, flush with the south edge, and
+mirrored (FN) so that its pins face east into the tracker. It is kept off the east edge, which needs
+its full length for the 626 pins of the endpoint streams and the translated port. At a depth of 32
+the east region is 84 um wide beside the north row and 63 um beside the park SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -682,26 +747,118 @@ full length for the 626 pins of the endpoint streams and the translated port.
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 17
 
-``clk`` enters at the middle of the north edge.
+``clk`` enters at the middle of the north edge, with ``rst_n`` just west of it, and the APB pins
+lie between 60% and 95% of the north edge, above the register bank.
+
+.. list-table:: Placement at a depth of 32
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Region
+     - Density
+   * - west column
+     - 42.9%
+   * - band between the rows
+     - 54.6%
+   * - east region
+     - 49.0%
+   * - peak of the 10 um density map, just east of the park SRAM's pins
+     - about 80%
 
 
 Power and routing
 =================
 
-Signals are routed on M1 to M7. The power mesh is on M8 (horizontal) and M9 (vertical), with
-followpin rails on M1 and M2. M3 to M7 carry only the via stacks between them, and short straps
-over each SRAM down to its M4 supply pins. The block's supply pins are its M9 straps. Static IR
-drop is limited to 3% per rail, with 3 mW for each ``fakeram_256x64`` and 5 mW for the
-``fakeram_256x128``. At most 35% of the cells are SLVT.
+Signals are routed on M2 to M7, with M1 used inside the cells. Followpin rails on M1 and M2 connect
+by via stacks straight to vertical M9 straps (0.4 um wide at a 10.8 um pitch). M8 runs only over
+the SRAMs, because M8 straps above the rows would block the via stacks from the rails. Over each
+SRAM, M5 straps reach its M4 supply pins and M8 straps join them to M9. An M8 and M9 ring in the
+core margin closes the mesh around the park SRAM. The block's supply pins are its M9 straps.
+
+Static IR drop is limited to 3% per rail, with 3 mW for each ``fakeram_256x64`` and 5 mW for the
+``fakeram_256x128``. At most 35% of the cells are SLVT, and 2.2% were after placement at a depth of
+32.
 
 
 Verification
 ============
 
-The ordering and replay rules are model-checked. One model covers the messages (engine requests,
-Translation Requests and completions, invalidations), and one covers the L1 to L3 pipeline cycle
-by cycle, with one set of two ways, two entries, four park slots and two engines, and with the port
-cancel, the fill hold, the replay squash and the completion rule of the invalidation. Their
-results are given in *Boaster-ATC Protocol Models*. The self-checking testbench uses a
-SystemVerilog reference model as its scoreboard. The runs that cover each reviewed failing case
-are listed in *Boaster-ATC Design Review*.
+The self-checking testbench (top ``boaster_atc_tb``) drives the four engines, the endpoint and the
+APB master from its own models and compares every port with a SystemVerilog reference model. Each
+of its twelve runs ends with BENCH PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Traffic
+   * - ``+test=workload``
+     - Sustained hits on four ports with ``xlt_ready`` high, then mixed traffic for power activity
+   * - ``+test=miss_merge``
+     - Misses, merges from several engines to one page, replay order, non-canonical faults
+   * - ``+test=upgrade``
+     - Writes merged behind a read-only request, ``ep_treq_ready`` held low while stronger requests
+       merge, privileged and user requests to one page
+   * - ``+test=completion``
+     - Failed status, U, denial, 8 KiB, 2 MiB and 1 GiB pages, unexpected completions
+   * - ``+test=full``
+     - Tracker, park buffer and fault buffer full while other ports hit
+   * - ``+test=fill_burst``
+     - Bursts of merges around a completion, stale and denied entries replaying
+   * - ``+test=invalidate``
+     - Single-page and full-range invalidations against hits under ``xlt_`` back-pressure, both
+       orders against a completion, stale entries, the PASID and range cases
+   * - ``+test=backpressure``
+     - Random back-pressure on every output and random gaps on every input
+   * - ``+test=registers``
+     - Register map, unmapped addresses, counters, logs, enables, parity injection per bank
+   * - ``+test=reset_clk``
+     - ``rst_n`` alone in mid-traffic at the minimum length, a second ``rst_n`` during the walk, a
+       transfer waiting on every input stream for the first cycle after the walk, APB accesses
+       across the reset
+   * - ``+test=reset_apb``
+     - ``rst_n`` and ``apb_presetn`` at every cycle of an APB access, alone and together, at the
+       minimum lengths
+   * - ``+test=random +seed=1 +verilator+rand+reset+2``
+     - Random mixed traffic from a random start state
+
+The reference model checks that every accepted request leaves once, with the fields of its request,
+on the right port, and with the frame or fault cause that a completion in force gives for it. A
+completion stops being in force when an Invalidate Completion that covers it is sent. It checks
+the order of the requests of one engine to one page, across cancels too, and that a Translation
+Request has an entry number for its tag, a canonical address, reserved bits at zero, only
+permissions that a request needed, and no twin outstanding for its page. It checks that Invalidate
+Completions follow their requests in order with the right itag vector, that no port is ready and no
+output valid during a reset and its walk, that every output holds its word until it is taken, that
+``ep_tcpl_ready`` is high out of reset, and that something leaves within a time limit while
+requests are outstanding. The counters and logs are read over APB and compared with the model's
+tallies. The workload run measures ``hit_lookups_pct`` at 100.00 (limit 99.9 or more) and
+``hit_latency_cycles`` at 5 (limit 6 or fewer).
+
+The testbench does not check:
+
+- the order between engines, except where the pipeline was idle,
+- which way a fill evicts,
+- PARITY_COUNT exactly for the tag and data banks (it checks a lower bound), and CANCEL_COUNT
+  exactly,
+- HIT_COUNT, ALLOC_COUNT and MERGE_COUNT exactly outside phases of known traffic,
+- how soon a CTRL write takes effect (its check starts four cycles after the write completes),
+- that no ready depends combinationally on a valid (every ready output comes from a flop),
+- shift mode and ``scan_out``,
+- a ``TRACKER_DEPTH`` other than the default,
+- the endpoint's holding of Invalidate Completions behind earlier translated accesses,
+- that PREADY stays low after ``apb_presetn`` until the next access.
+
+CI also proves the netlist after global placement equivalent to the RTL, with ``scan_en`` held low
+and the scan outputs left out.
+
+
+Protocol models
+===============
+
+The ordering and replay rules are also model-checked. One model covers the messages (engine
+requests, Translation Requests and completions, invalidations), and one covers the L1 to L3
+pipeline cycle by cycle. ``make model`` runs both outside CI. Their sizes, results, what they
+leave out and the decisions that they settled are given in *Boaster-ATC Protocol Models*. The runs
+that cover each reviewed failing case are listed in *Boaster-ATC Design Review*.
