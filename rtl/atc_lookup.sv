@@ -49,6 +49,7 @@ module atc_lookup
   output op_kind_t                  l3_kind,
   output logic [1:0]                l3_port,
   output request_t                  l3_request,
+  output logic                      l3_park_parity,
   output logic [ENTRY_W-1:0]        l3_entry,
   output logic [SLOT_W-1:0]         l3_slot,
   output logic                      l3_noncanonical,
@@ -91,6 +92,8 @@ module atc_lookup
   logic [1:0]         l2_port;
   logic [ENTRY_W-1:0] l2_entry;
   logic               l2_last;
+  logic               l2_tag_parity;
+  logic               l2_park_parity;
   logic [SET_W-1:0]   l3_set;
   logic               l3_last;
   logic [WAYS-1:0]    l3_way;
@@ -177,6 +180,8 @@ module atc_lookup
     l2_slot <= l1_slot;
     l2_set <= l1_set;
     l2_last <= l1_last;
+    l2_tag_parity <= ^{l1_request.va[56:20], l1_request.pasid, l1_request.priv, l1_request.pasid_valid, 1'b1};
+    l2_park_parity <= ^{l1_port, l1_request};
   end
 
   // banks
@@ -254,8 +259,10 @@ module atc_lookup
       l2_data[way] = data_word_t'(data_rdata[way]);
       tag_error[way] = ^tag_rdata[way][60:0];
       data_error[way] = ^data_rdata[way][49:0];
+      // with every key bit equal, a parity error can only show in the
+      // parity bit, so it is compared with the key's own parity
       tag_match[way] = l2_tags[way].valid
-                     & ~tag_error[way]
+                     & (l2_tags[way].parity == l2_tag_parity)
                      & (l2_tags[way].pasid_valid == l2_key.pasid_valid)
                      & (l2_tags[way].pasid == l2_key.pasid)
                      & (l2_tags[way].priv == l2_key.priv)
@@ -270,10 +277,12 @@ module atc_lookup
     end
   end
 
+  // the frame follows the tag match alone; a data parity error clears
+  // l3_hit_covers, and the frame is then not used
   always_comb begin
     hit_frame = '0;
     for (int way = 0; way < WAYS; way++) begin
-      if (hit[way])
+      if (tag_match[way])
         hit_frame = hit_frame | l2_data[way].frame;
     end
   end
@@ -323,7 +332,8 @@ module atc_lookup
     l3_set <= l2_set;
     l3_last <= l2_last;
     l3_parity <= l2_parity;
-    l3_tag_parity <= ^{l2_request.va[56:20], l2_request.pasid, l2_request.priv, l2_request.pasid_valid, 1'b1};
+    l3_tag_parity <= l2_tag_parity;
+    l3_park_parity <= l2_park_parity;
     l3_noncanonical <= l2_request.va[63:57] != {7{l2_request.va[56]}};
     l3_hit_covers <= cache_enable & (|(hit & covers));
     l3_hit_u <= cache_enable & (|(hit & {l2_data[3].u, l2_data[2].u, l2_data[1].u, l2_data[0].u}));

@@ -13,6 +13,7 @@ module atc_park
   input  logic [SLOT_W-1:0]  write_next,
   input  logic [1:0]         write_engine,
   input  request_t           write_request,
+  input  logic               write_parity,
 
   output request_t           read_request,
   output logic [1:0]         read_engine,
@@ -20,6 +21,7 @@ module atc_park
   output logic               read_error,
 
   input  logic [1:0]         consume,
+  input  logic               stall,
   input  logic               free_valid [2],
   input  logic [SLOT_W-1:0]  free_slot [2],
   output logic               slot_valid [2],
@@ -57,13 +59,16 @@ module atc_park
   logic [SLOT_W-1:0]  pool_first;
   logic [SLOT_W-1:0]  pool_second;
   logic [GROUP_W-1:0] group_lowest [GROUPS];
-  logic [GROUP_W-1:0] group_next [GROUPS];
+  logic [GROUP_W-1:0] group_highest [GROUPS];
+  logic [3:0]         lowest_index [GROUPS];
+  logic [3:0]         highest_index [GROUPS];
   logic [GROUPS-1:0]  first_group_hot;
-  logic [GROUPS-1:0]  second_group_hot;
+  logic [GROUPS-1:0]  last_group_hot;
   logic               first_has_two;
   logic [SLOTS-1:0]   spare_hot [2];
   logic [SLOTS-1:0]   taken_map;
   logic [SLOTS-1:0]   freed_map;
+  logic [GROUPS-1:0]  free_group;
   logic [GROUPS-1:0]  group_spare;
 
   // park buffer
@@ -72,7 +77,7 @@ module atc_park
     write_word.request = write_request;
     write_word.engine = write_engine;
     write_word.next = write_next;
-    write_word.parity = ^{write_next, write_engine, write_request} ^ inject;
+    write_word.parity = write_parity ^ inject;
   end
 
   atc_sram_256x128 u_park (
@@ -90,39 +95,52 @@ module atc_park
   assign read_next = read_word.next;
   assign read_error = ^{read_word.parity, read_word.next, read_word.engine, read_word.request};
 
-  // two lowest free slots, from the two lowest of each group of sixteen
-  // and the first two groups that have one
+  // lowest and highest free slot, each found by group of sixteen, so that
+  // neither search waits for the other
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       logic [GROUP_W-1:0] bits;
       bits = free_map[group * GROUP_W +: GROUP_W];
       group_any[group] = |bits;
       group_lowest[group] = bits & ~(bits - 1'b1);
-      bits = bits & ~group_lowest[group];
-      group_two[group] = |bits;
-      group_next[group] = bits & ~(bits - 1'b1);
+      group_two[group] = |(bits & ~group_lowest[group]);
+      lowest_index[group] = '0;
+      highest_index[group] = '0;
+      for (int bit_index = GROUP_W - 1; bit_index >= 0; bit_index--) begin
+        if (bits[bit_index])
+          lowest_index[group] = 4'(bit_index);
+      end
+      for (int bit_index = 0; bit_index < GROUP_W; bit_index++) begin
+        if (bits[bit_index])
+          highest_index[group] = 4'(bit_index);
+      end
+      group_highest[group] = group_any[group] ? GROUP_W'(1) << highest_index[group] : '0;
     end
+
     first_group_hot = group_any & ~(group_any - 1'b1);
-    second_group_hot = (group_any & ~first_group_hot) & ~((group_any & ~first_group_hot) - 1'b1);
+    last_group_hot = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (group_any[group] & ~(|last_group_hot))
+        last_group_hot[group] = 1'b1;
+    end
     first_has_two = |(first_group_hot & group_two);
+
     for (int group = 0; group < GROUPS; group++) begin
       spare_hot[0][group * GROUP_W +: GROUP_W] = first_group_hot[group] ? group_lowest[group] : '0;
-      if (first_has_two)
-        spare_hot[1][group * GROUP_W +: GROUP_W] = first_group_hot[group] ? group_next[group] : '0;
-      else
-        spare_hot[1][group * GROUP_W +: GROUP_W] = second_group_hot[group] ? group_lowest[group] : '0;
+      spare_hot[1][group * GROUP_W +: GROUP_W] = last_group_hot[group] ? group_highest[group] : '0;
     end
   end
 
   always_comb begin
-    spare_valid[0] = |first_group_hot;
-    spare_valid[1] = first_has_two | (|second_group_hot);
-    for (int index = 0; index < 2; index++) begin
-      spare[index] = '0;
-      for (int bit_index = 0; bit_index < SLOTS; bit_index++) begin
-        if (spare_hot[index][bit_index])
-          spare[index] = spare[index] | SLOT_W'(bit_index);
-      end
+    spare_valid[0] = |group_any;
+    spare_valid[1] = first_has_two | (|(group_any & ~first_group_hot));
+    spare[0] = '0;
+    spare[1] = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (first_group_hot[group])
+        spare[0] = spare[0] | {4'(group), lowest_index[group]};
+      if (last_group_hot[group])
+        spare[1] = spare[1] | {4'(group), highest_index[group]};
     end
   end
 
@@ -140,9 +158,12 @@ module atc_park
     if (take_second)
       taken_map = taken_map | spare_hot[1];
     freed_map = '0;
+    free_group = '0;
     for (int index = 0; index < 2; index++) begin
-      if (free_valid[index])
-        freed_map[free_slot[index]] = 1'b1;
+      if (free_valid[index]) begin
+        freed_map[free_slot[index]] = ~stall;
+        free_group[free_slot[index][7:4]] = 1'b1;
+      end
     end
   end
 
@@ -214,12 +235,14 @@ module atc_park
 
     assign taken = taken_map[group * GROUP_W +: GROUP_W];
     assign freed = freed_map[group * GROUP_W +: GROUP_W];
-    assign group_spare[group] = first_group_hot[group] | second_group_hot[group];
+    assign group_spare[group] = first_group_hot[group] | last_group_hot[group];
 
-    // both spares lie in the first two groups that hold a free slot
+    // the spares lie in the first and the last group that hold a free slot,
+    // and the enable takes freed slots before the stall, which only holds
+    // the map
     atc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rst | ((take_first | take_second) & group_spare[group]) | (|freed)),
+      .enable    (rst | ((take_first | take_second) & group_spare[group]) | free_group[group]),
       .test_en   (test_en),
       .gated_clk (map_clk)
     );

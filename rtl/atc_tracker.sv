@@ -25,6 +25,7 @@ module atc_tracker
   input  op_kind_t                  l3_kind,
   input  logic [1:0]                l3_port,
   input  request_t                  l3_request,
+  input  logic                      l3_park_parity,
   input  logic [ENTRY_W-1:0]        l3_entry,
   input  logic [SLOT_W-1:0]         l3_slot,
   input  logic                      l3_noncanonical,
@@ -57,6 +58,7 @@ module atc_tracker
   output logic                      park_write,
   output logic [SLOT_W-1:0]         park_write_slot,
   output logic [SLOT_W-1:0]         park_write_next,
+  output logic                      park_parity,
   output logic [1:0]                slot_consume,
   output logic                      free_valid [2],
   output logic [SLOT_W-1:0]         free_slot [2],
@@ -111,6 +113,8 @@ module atc_tracker
   logic [SLOT_W-1:0]        replay_tail;
   logic                     replay_covered;
   logic [FRAME_W-1:0]       result_page;
+  logic [FRAME_W-1:0]       fill_frame;
+  logic                     l3_fill_parity;
   logic [SLOT_W-1:0]        l3_tail;
   logic                     l3_fill_ok;
   logic [4:0]               l3_fill_rights;
@@ -235,10 +239,15 @@ module atc_tracker
   assign result_page = (l2_kind == OP_REPLAY) ? park_page : l2_request.va[55:12];
   assign l2_result_frame = decode_frame(replay_result.ta, replay_result.s, result_page);
 
+  // parity of the data word of a fill, so that L3 only writes it
+  assign fill_frame = decode_frame(replay_result.ta, replay_result.s, l2_request.va[55:12]);
+
   always_ff @(posedge clk) begin
     if (~stall) begin
       l3_tail <= replay_tail;
       l3_fill_rights <= {replay_result.u, replay_result.priv, replay_result.x, replay_result.w, replay_result.r};
+      l3_fill_parity <= ^{replay_result.u, replay_result.priv, replay_result.x, replay_result.w, replay_result.r,
+                          fill_frame};
       l3_fill_ok <= replay_result.status == 3'd0;
     end
   end
@@ -346,11 +355,13 @@ module atc_tracker
   assign park_write = merge_now | alloc_now;
   assign park_write_slot = want_merge ? merge_tail : slot[0];
   assign park_write_next = want_merge ? slot[0] : slot[1];
+  assign park_parity = l3_park_parity ^ (want_merge ? ^slot[0] : ^slot[1]);
   assign slot_consume = {alloc_now, merge_now};
 
-  assign free_valid[0] = replay_go & (l3_replay_action != REPLAY_UPGRADE);
+  // slots to free, unless the pipeline stalls
+  assign free_valid[0] = l3_valid & is_replay & (l3_replay_action != REPLAY_UPGRADE);
   assign free_slot[0] = l3_slot;
-  assign free_valid[1] = release_now;
+  assign free_valid[1] = l3_valid & is_replay & (l3_replay_action != REPLAY_UPGRADE) & l3_replay_last;
   assign free_slot[1] = l3_tail;
 
   // the bank write of a fill is dropped for a failed or stale entry
@@ -363,7 +374,7 @@ module atc_tracker
   end
 
   assign fill_data = '{zero: '0,
-                       parity: ^{l3_fill_rights, l3_frame},
+                       parity: l3_fill_parity,
                        u: l3_fill_rights[4],
                        priv: l3_fill_rights[3],
                        x: l3_fill_rights[2],

@@ -133,6 +133,7 @@ module boaster_atc
   op_kind_t                 l3_kind;
   logic [1:0]               l3_port;
   request_t                 l3_request;
+  logic                     l3_park_parity;
   logic [ENTRY_W-1:0]       l3_entry;
   logic [SLOT_W-1:0]        l3_slot;
   logic                     l3_noncanonical;
@@ -176,6 +177,7 @@ module boaster_atc
   logic                     park_write;
   logic [SLOT_W-1:0]        park_write_slot;
   logic [SLOT_W-1:0]        park_write_next;
+  logic                     park_parity;
   logic [1:0]               slot_consume;
   logic                     free_valid [2];
   logic [SLOT_W-1:0]        free_slot [2];
@@ -473,6 +475,7 @@ module boaster_atc
     .l3_kind          (l3_kind),
     .l3_port          (l3_port),
     .l3_request       (l3_request),
+    .l3_park_parity   (l3_park_parity),
     .l3_entry         (l3_entry),
     .l3_slot          (l3_slot),
     .l3_noncanonical  (l3_noncanonical),
@@ -527,6 +530,7 @@ module boaster_atc
     .l3_kind          (l3_kind),
     .l3_port          (l3_port),
     .l3_request       (l3_request),
+    .l3_park_parity   (l3_park_parity),
     .l3_entry         (l3_entry),
     .l3_slot          (l3_slot),
     .l3_noncanonical  (l3_noncanonical),
@@ -557,6 +561,7 @@ module boaster_atc
     .park_write       (park_write),
     .park_write_slot  (park_write_slot),
     .park_write_next  (park_write_next),
+    .park_parity      (park_parity),
     .slot_consume     (slot_consume),
     .free_valid       (free_valid),
     .free_slot        (free_slot),
@@ -602,11 +607,13 @@ module boaster_atc
     .write_next    (park_write_next),
     .write_engine  (l3_port),
     .write_request (l3_request),
+    .write_parity  (park_parity),
     .read_request  (park_request),
     .read_engine   (park_engine),
     .read_next     (park_next),
     .read_error    (park_error),
     .consume       (slot_consume),
+    .stall         (stall),
     .free_valid    (free_valid),
     .free_slot     (free_slot),
     .slot_valid    (slot_valid),
