@@ -234,8 +234,9 @@ slot together with the number of a newly reserved slot, which becomes the tail, 
 is rewritten. With n entries live, at most 256 - n requests can be parked.
 
 Free slots are kept in a 256-bit map. The two slots offered to L3 are registered a cycle ahead and
-come from an eight-entry pool, which is refilled from the map two slots at a time. A search of the
-whole map does not fit in one cycle, so the slots offered are not always the lowest free ones. The
+come from an eight-entry pool, which is refilled from the map two slots at a time: the lowest and the
+highest free slot, found by two independent searches, because two searches in series do not fit in one
+cycle. The
 free entry offered to L3 is also chosen a cycle ahead. A slot is freed when its request leaves L3
 with a result (sent or faulted), so no request is lost or sent twice across a squash. An entry is
 freed, with its reserved tail, when its list is empty.
