@@ -1,0 +1,143 @@
+Kit update
+==========
+
+The kit release that follows the frozen design bans the weakest AOI, OAI, inverter and buffer cells in
+every Vt and raises the capacitance per unit length of M2 to M5 by 10%, in extraction and in the flow's
+layer RC. Both changes are derived from the installed ASAP7 platform by ``eco/derive_kit_update.tcl``,
+which writes a derived ``setRC.tcl``, ``rcx_patterns.rules`` and ``banned_cells.txt`` into a build folder
+(``build/eco/kit``) together with ``kit_update.log``, the record of every decision below. Nothing of the
+kit is copied into the repository.
+
+Layer RC
+--------
+
+Every ``set_layer_rc`` capacitance of M2 to M5 is multiplied by 1.10. Resistances, vias and the other
+layers are unchanged.
+
+The two ``set_wire_rc`` lines are averages that stand for wiring before global routing, spread over
+several layers. Their capacitance is also multiplied by 1.10. The average is a length-weighted mean of
+layer values, and only M2 to M5 rise, so no mix of layers can raise it by more than 10%. The full
+factor therefore bounds the estimate from above, and repair before routing never works against a wire
+that is lighter than the routed one. The pessimism is at most 10% of the share of wiring on M1, M6 and
+M7.
+
+Extraction rules
+----------------
+
+Each table of the OpenRCX rules is headed by the layer of the wire that it describes, as in
+``Metal 3 UNDER 4``, ``Metal 2 OVER 1 UNDER 3`` or ``Metal 2 DIAGUNDER 3``. A row of a capacitance table
+holds the spacing, the coupling capacitance, the fringe (or, in a DIAGUNDER table, the diagonal)
+capacitance and the resistance per unit length. ``RESOVER`` rows hold two spacings and a resistance and
+carry no capacitance.
+
+The rule is: in every table of an M2, M3, M4 or M5 wire, columns two and three are multiplied by 1.10,
+whatever the other layer of the table. Coupling between two layers in the range is therefore raised
+(``Metal 3 UNDER 4``), and so is an M2 to M5 wire's capacitance to M1, M6 or M7 (``Metal 5 UNDER 6``).
+Tables of M1 and of M6 and above are left as they are, also where the other layer is in the range
+(``Metal 1 UNDER 2``, ``Metal 6 OVER 5``). This keeps the rules consistent with the layer RC, where M1,
+M6 and M7 do not change. Note that a crossing of M5 and M6 is then raised on the M5 side only.
+
+Banned cells
+------------
+
+The cells are classified by the output function of the SS Liberty of each Vt (RVT, LVT, SLVT). A
+buffer has the function ``A``, an inverter ``!A``. An OAI is a negated sum of products with disjoint
+inputs, and an AOI a negated product of sums with disjoint inputs, with at least two terms and one term
+of two or more inputs in both cases. NAND, NOR, MAJI and the three-level gates A2O1A1I, A2O1A1O1I and
+O2A1O1I fall outside both classes. A family is the set of cells with the same function.
+
+The smallest drive is the lowest drive in the cell name (xp33 is 0.33, x1p5 is 1.5, x12f is 12). Area
+cannot decide it, because INVxp33, INVxp67 and INVx1 share one area (0.04374 um2), as do AOI21xp33 and
+AOI21xp5. The measured drive resistance cannot decide it alone either, because cells of one named drive
+differ by fractions of a percent (HB1xp67 to HB4xp67 lie between 9.57 and 9.61 kohm in RVT), which would
+ban an arbitrary subset of equal cells. The script uses the names and checks them against the Liberty:
+the output resistance (the slope of delay over the two largest loads at the fastest input slew, on the
+weakest arc) must fall strictly from each named drive to the next, or the derivation stops.
+
+Every AOI and OAI family loses its lowest drive, and the inverters and buffers lose their two lowest
+drives with every cell of those drives. A family with a single drive loses its only cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Banned in each Vt (suffix ``_ASAP7_75t_R``, ``_L`` and ``_SL``)
+   * - AOI with a stronger drive left
+     - AOI21xp33, AOI22xp33, AOI31xp33, AOI211xp5, AOI221xp5
+   * - AOI with one drive
+     - AOI32xp33, AOI33xp33, AOI222xp33, AOI311xp33, AOI321xp33, AOI322xp5, AOI331xp33, AOI332xp33,
+       AOI333xp33
+   * - OAI with a stronger drive left
+     - OAI21xp33, OAI22xp33, OAI31xp33
+   * - OAI with one drive
+     - OAI32xp33, OAI33xp33, OAI211xp5, OAI221xp5, OAI222xp33, OAI311xp33, OAI321xp33, OAI322xp33,
+       OAI331xp33, OAI332xp33, OAI333xp33
+   * - Inverters
+     - INVxp33, INVxp67
+   * - Buffers
+     - HB1xp67, HB2xp67, HB3xp67, HB4xp67 (drive 0.67), BUFx2 (drive 2)
+
+That is 35 cells in each Vt and 105 in all. BUFx2 is banned under either reading of "the two smallest
+buffers", because it is also the smallest buffer outside the HB delay cells.
+
+Targets and checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make kit-update``
+     - derives the kit update into ``build/eco/kit``
+   * - ``make kit-update-check``
+     - compares derived values with kit values typed into ``tests/eco/check_kit_update.tcl`` and fails on
+       any difference
+   * - ``make kit-update-check-bad``
+     - corrupts a copy with four typical mistakes (``tests/cases/kit_update_wrong.tcl``) and requires the
+       check to fail on each
+   * - ``make banned-count``
+     - counts banned instances in ``ECO_NETLIST`` (the final netlist of the flow by default)
+   * - ``make eco-measure DEF=...``
+     - setup WNS and TNS at SS and hold at FF of a layout, under the kit RC and the raised RC
+
+``eco/measure_slack.tcl`` reads the layout with the platform and SRAM LEFs, the SS and FF Liberty with
+the SRAM views and ``constraints/boaster_atc_func.sdc`` with the clock tree marked as built. For each
+RC it sources the matching ``setRC.tcl`` and extracts with the matching rules. A placed or tree DEF has
+no wires, so its nets are estimated from the averaged wire RC instead, and the report says so. The
+failing endpoint counts are taken over both corners.
+
+Frozen layout
+-------------
+
+Measured on the routed layout of the first full pass (65,876 instances). The synthesized netlist holds
+no banned cell, because synthesis already leaves out every xp drive. The layout holds 8,744 BUFx2
+instances (8,543 RVT, 131 LVT, 70 SLVT): 7,314 hold buffers, 615 input and 438 output buffers, 338
+from rebuffering and 39 from slew repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RC
+     - Extracted net capacitance (pF)
+     - Setup WNS at SS (ps)
+     - Setup TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Hold TNS at FF (ps)
+   * - kit
+     - 106.4
+     - 77.3
+     - 0
+     - 11.3
+     - 0
+   * - raised
+     - 114.8
+     - 71.9
+     - 0
+     - 11.3
+     - 0
+
+The raised RC costs 5.4 ps of setup slack and leaves hold unchanged, so the ECO is set by the banned
+cells rather than by timing. The SRAM views are typical only, so slack on SRAM paths is an estimate. The
+estimate from the averaged wire RC on the tree DEF of the same pass moves setup from 49.4 to 28.3 ps,
+which shows the bound above at work.
