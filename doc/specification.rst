@@ -833,7 +833,9 @@ permissions that a request needed, and no twin outstanding for its page. It chec
 Completions follow their requests in order with the right itag vector, that no port is ready and no
 output valid during a reset and its walk, that every output holds its word until it is taken, that
 ``ep_tcpl_ready`` is high out of reset, and that something leaves within a time limit while
-requests are outstanding. The counters and logs are read over APB and compared with the model's
+requests are outstanding. From the end of each reset, no control output (every valid and ready, and
+PREADY, PSLVERR and PRDATA in the PREADY cycle) may be unknown, which the four-state simulation
+checks. The counters and logs are read over APB and compared with the model's
 tallies. The workload run measures ``hit_lookups_pct`` at 100.00 (limit 99.9 or more) and
 ``hit_latency_cycles`` at 5 (limit 6 or fewer).
 
@@ -846,7 +848,7 @@ The testbench does not check:
 - HIT_COUNT, ALLOC_COUNT and MERGE_COUNT exactly outside phases of known traffic,
 - how soon a CTRL write takes effect (its check starts four cycles after the write completes),
 - that no ready depends combinationally on a valid (every ready output comes from a flop),
-- shift mode and ``scan_out``,
+- shift mode and ``scan_out`` (the scan shift simulation of the final netlist covers the chains),
 - a ``TRACKER_DEPTH`` other than the default,
 - the endpoint's holding of Invalidate Completions behind earlier translated accesses,
 - that PREADY stays low after ``apb_presetn`` until the next access.
