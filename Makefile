@@ -20,7 +20,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # what every landing must pass
-ci: ci-function ci-place eqcheck ci-early check-floorplan-bad kit-update-check kit-update-check-bad
+ci: ci-function ci-place equivalence ci-early check-floorplan-bad kit-update-check kit-update-check-bad
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \

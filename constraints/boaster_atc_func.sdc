@@ -58,29 +58,38 @@ set_output_delay {*}$pclk_arrival -min 0 $apb_outputs
 
 # scan ports
 # The scan ports carry data only while shifting, which the shift mode times at the tester clock. Here
-# they are static: a zero delay makes them endpoints, their wires are bounded to one core period, and
-# hold does not apply. scan_en stays free so that the chains between registers keep their timing.
-set_input_delay {*}$clk_arrival 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$clk_arrival 0 [get_ports {scan_out[*]}]
+# they are static, and a zero delay makes them endpoints. Chain 7 is the apb_pclk chain, so its ports
+# count from that clock as in the shift mode. Hold into the first flop of each chain stays checked,
+# because shifting needs it and the layout is repaired in this mode.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_arrival 0 [get_ports scan_en]
+set_input_delay {*}$clk_arrival 0 $core_scan_inputs
+set_input_delay {*}$pclk_arrival 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$clk_arrival 0 $core_scan_outputs
+set_output_delay {*}$pclk_arrival 0 [get_ports {scan_out[7]}]
+# static while the core clock runs, so the wires are bounded to one core period
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
 set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# scan_en settles long before a shift starts and is left free here, so it has no hold check
+set_false_path -hold -from [get_ports scan_en]
 
 # resets
 # rst_n and apb_presetn are asynchronous and enter through two-flop reset synchronizers. A zero input
-# delay makes the first stage an endpoint; the wire is bounded to one core period instead of a clock
-# budget, and hold does not apply.
+# delay makes the first stage an endpoint.
 set_input_delay {*}$clk_arrival 0 [get_ports rst_n]
 set_input_delay {*}$pclk_arrival 0 [get_ports apb_presetn]
+# asynchronous resets: the wire is bounded to one core period instead of a clock budget
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+# asynchronous resets: the synchronizer takes any arrival, so hold does not apply
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # clock domain crossings
 # clk and apb_pclk are asynchronous. Every crossing is either a two-flop synchronizer or data held
-# stable by the request and acknowledge handshake, so the data path is bounded to one core period
-# and hold across the boundary does not apply.
+# stable by the request and acknowledge handshake.
+# handshake data and synchronizer inputs: bounded to one core period
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# asynchronous clocks: hold across the boundary does not apply
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -53,9 +53,10 @@ set_output_delay {*}$pclk_arrival -min 0 $pclk_outputs
 
 # clock domain crossings
 # The functional crossings between clk and apb_pclk stay asynchronous while shifting, and no chain
-# crosses between the clocks, so the data path is bounded to one core period and hold across the
-# boundary does not apply.
+# crosses between the clocks.
+# handshake data and synchronizer inputs: bounded to one core period
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# asynchronous clocks: hold across the boundary does not apply
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

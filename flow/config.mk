@@ -55,9 +55,12 @@ export PDN_M9_OFFSET = 2.0
 export PDN_V8_CUT_PITCH = 0.114
 export PDN_SRAM_M5_SPACING = 2.04
 export PDN_SRAM_M5_PITCH = 4.32
-export PDN_SRAM_M8_WIDTH = 1.6
-export PDN_SRAM_M8_SPACING = 1.1
+# M8 over the SRAMs stays under the 0.64 um that M6 may be tall, since the stacks from M5 carry an
+# M6 pad as tall as the strap is wide
+export PDN_SRAM_M8_WIDTH = 0.6
+export PDN_SRAM_M8_SPACING = 2.1
 export PDN_SRAM_M8_PITCH = 5.4
+export PDN_STACK_CUT_PITCH = 0.114
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -68,3 +71,23 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_placed.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
+export CLOCK_REPORT_TCL = $(FLOW_SCRIPTS)/report_clocks.tcl
+export BANK_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_SDC_FILE = $(PROJECT_HOME)/constraints/boaster_atc_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
+  -root_buf BUFx16f_ASAP7_75t_SL -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 $(CTS_TOOL_ARGS)
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_finish.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/report_final.tcl

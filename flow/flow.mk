@@ -16,21 +16,25 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -C $(flow_work) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(flow_work) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   -o $(flow_results)/1_2_yosys.v -o $(flow_results)/1_2_yosys.sdc
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
   FLOW_CONFIG=$(FLOW_CONFIG) SDC_FILE=constraints/boaster_atc_func.sdc \
   LIMITS=signoff/boaster_atc.limits.toml
 
+# scripts up to placement; a change in the later stages keeps the placement
+place_scripts := $(addprefix flow/,floorplan.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl \
+  scan_stitch.tcl report_placed.tcl)
+
 # a new netlist starts the layout afresh
-$(flow_results)/1_2_yosys.v: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) $(wildcard flow/*.tcl)
+$(flow_results)/1_2_yosys.v: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) $(place_scripts)
 	rm -rf $(flow_results) $(flow_logs) $(flow_reports) $(flow_objects)
 	mkdir -p $(flow_results)
 	cp $(SYNTH_SDC) $(flow_results)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
 
-.PHONY: floorplan place ci-place check-floorplan check-floorplan-bad flow-clean
+.PHONY: floorplan place ci-place cts route final layout check-floorplan check-floorplan-bad flow-clean
 
 floorplan: $(flow_results)/1_2_yosys.v
 	$(ORFS) $(flow_results)/2_floorplan.odb
@@ -46,7 +50,7 @@ ci-place: $(flow_results)/1_2_yosys.v
 
 # every stage also as DEF, which the open tools and the sign-off read
 place: ci-place
-	$(ORFS) $(flow_results)/3_place.odb
+	$(ORFS) $(flow_results)/3_place.odb $(flow_results)/3_place.sdc
 	for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_1_place_gp_skip_io \
 	  3_2_place_iop 3_4_place_resized 3_place; do \
 	  $(FLOW_ENV) LAYOUT_DB=$(flow_results)/$$stage.odb $(PNR_EXE) -exit flow/export.tcl > $(flow_logs)/$$stage.export.log || exit 1; \
@@ -54,6 +58,40 @@ place: ci-place
 	tclsh scripts/slvt_share.tcl $(flow_results)/3_place.def
 	$(FLOW_ENV) LAYOUT_DEF=$(flow_results)/3_place.def LAYOUT_IMAGE=$(flow_work)/3_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# the later stages rebuild from the placement when their own scripts change
+$(flow_results)/3_place.def: $(flow_results)/1_2_yosys.v
+	$(MAKE) --no-print-directory -f flow/flow.mk place
+
+cts_scripts := flow/clock_prepare.tcl flow/clock_finish.tcl flow/report_clocks.tcl $(SYNTH_SDC)
+route_scripts := flow/route_prepare.tcl flow/route_finish.tcl
+final_scripts := flow/final_prepare.tcl flow/report_final.tcl flow/report_clocks.tcl
+
+cts: $(flow_results)/4_cts.def
+
+$(flow_results)/4_cts.def: $(flow_results)/3_place.def $(cts_scripts)
+	$(ORFS) do-cts
+	$(FLOW_ENV) LAYOUT_DB=$(flow_results)/4_cts.odb $(PNR_EXE) -exit flow/export.tcl > $(flow_logs)/4_cts.export.log
+
+route: $(flow_results)/5_route.def
+
+$(flow_results)/5_route.def: $(flow_results)/4_cts.def $(route_scripts)
+	$(ORFS) do-route
+	for stage in 5_1_grt 5_2_route 5_route; do \
+	  $(FLOW_ENV) LAYOUT_DB=$(flow_results)/$$stage.odb $(PNR_EXE) -exit flow/export.tcl > $(flow_logs)/$$stage.export.log || exit 1; \
+	done
+
+# final database, DEF, netlist and GDS, and the picture of the layout
+final: $(flow_results)/6_final.gds
+
+$(flow_results)/6_final.gds: $(flow_results)/5_route.def $(final_scripts)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(FLOW_ENV) LAYOUT_DEF=$(flow_results)/6_final.def LAYOUT_IMAGE=$(flow_work)/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	convert $(flow_work)/final.png -colors 24 $(flow_work)/final.png
+
+layout: final
 
 check-floorplan:
 	$(FLOW_ENV) LAYOUT_DEF=$(flow_results)/3_3_place_gp.def openroad -exit -no_init scripts/check_floorplan.tcl

@@ -13,7 +13,10 @@ add_pdn_ring -grid core -layers {M8 M9} -widths $::env(PDN_RING_WIDTH) -spacings
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
   -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET) -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+
+# the stacks from the rails to M9 take the V8 pitch on every cut layer, since the default arrays
+# under the straps break the V6 spacing
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $::env(PDN_STACK_CUT_PITCH)
 
 # the deck wants the V8 cuts under wide M8 further apart than the default array
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_V8_CUT_PITCH)
@@ -27,5 +30,5 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing $::env(PDN_SRAM_M5_SPAC
 add_pdn_stripe -grid sram -layer M8 -width $::env(PDN_SRAM_M8_WIDTH) -spacing $::env(PDN_SRAM_M8_SPACING) \
   -pitch $::env(PDN_SRAM_M8_PITCH) -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $::env(PDN_STACK_CUT_PITCH)
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $::env(PDN_V8_CUT_PITCH)

@@ -8,4 +8,8 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $def
-save_image -resolution 0.1 $image
+
+# about 900 pixels across the die
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 900.0}] $image
