@@ -3,6 +3,10 @@ PNR_EXE ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
 NUM_CORES ?= 8
+
+# the tree builder trades skew for slack unless bounded; the slew aim is at the slow corner
+CTS_TOOL_ARGS = -max_skew 20 -max_slew 50
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff
@@ -48,11 +52,11 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl
 
 # equivalence of the placed netlist with the RTL; eqcheck refuses links, so it runs in the real folder
 EQ_NETLIST ?= build/flow/results/asap7/$(DESIGN_NAME)/base/3_3_place_gp.v
-EQ_OUT ?= build/eqcheck
+EQ_OUT ?= build/equivalence
 EQ_CLOCKS ?= clk apb_pclk
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_OUT)
 	mkdir -p $(EQ_OUT)/in
 	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(vt_libs) $(macro_libs),--lib $(lib)) --remove-port scan_out \
