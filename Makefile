@@ -26,7 +26,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_function
 
-ci-early: ci-place
+ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(flow_results)/3_3_place_gp.def -j $(SIGNOFF_CORES)
 
 # the whole sign-off from a clean checkout, then the project's own checks; every part runs

@@ -94,14 +94,14 @@ after those fixes. A bench run is named by its plusargs, a protocol model by its
      - The west column is 17 um (15 um of rows and the banks' halo), and the east region takes the
        rest of the core east of the bank rows (84 um at a depth of 32). The park SRAM is mirrored
        at the east end of the south row and kept off the east edge.
-     - Placement record in runs/, density of each region after placement
+     - *First placement* (runs/), density of each region after placement
    * - R10
      - Stale marking in the cycle in which an Invalidate Request is accepted starts 640 ps after
        the clock and needs about 620 ps of range compare across 32 entries, against 501 ps left.
      - serious
      - Every input stream enters through a register slice. Entries are compared with the
        registered request in the next cycle and marked in the cycle after.
-     - Placement record in runs/, placed SS timing on the ``ep_inv_`` paths
+     - *First placement* (runs/), placed SS timing on the ``ep_inv_`` paths
    * - R11
      - An allocation needs two park slots (the request and a new reserved tail), but only one is
        chosen ahead.

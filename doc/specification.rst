@@ -676,12 +676,46 @@ nearest 50,000 cells:
    * - 48
      - 49,582
 
-The default is therefore 48. At a depth of 32 synthesis gives 11,496 flops, about a third above the
+The default is therefore 48. The pipelining of the parity paths that followed the first placement
+brought the count at 48 to 48,151 cells. At a depth of 32 synthesis gives 11,496 flops, about a third above the
 estimate, and at 48 it gives 13,928 flops and 7,893 um² of standard cells. The run record
 *First synthesis and the tracker depth* in runs/ gives the flops, clock gates, area and slack of
 each depth. The sign-off cell ceiling is 100,000, twice the estimate, because synthesis settings
 alone can move a count by half.
 
+
+
+RTL freeze
+==========
+
+The RTL is frozen at the state that the first full sign-off run judged (TRACKER_DEPTH 48). From then on
+an RTL change needs a reason from a report, a review or a failing test, and is made as a patch of its
+own. The frozen netlist and its outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - synthesized cells
+     - 48,151, of which 13,871 flops and 232 clock gates
+   * - standard cells, flops at their scan size
+     - 8,817 um²
+   * - SRAM macros (LEF outlines, 8 x 16.72 x 42 + 16.72 x 84)
+     - 7,022 um²
+   * - cells and macros
+     - 15,839 um²
+   * - core for 56% starting utilization (15,839 / 0.56)
+     - 28,289 um², 200.718 x 140.940 um
+   * - die, with a 4.32 um margin on every side
+     - 209.358 x 149.580 um (1.400:1)
+
+The core's height h follows from the die's aspect a = 1.4 and the margin m: the die is
+(w + 2m) by (h + 2m) with w h = 28,289 um² and w + 2m = a (h + 2m), so
+a h² + 2 m (a - 1) h - 28,289 = 0. The result is rounded to whole rows (0.270 um) and sites (0.054 um).
+After the scan swap, the clock tree, hold repair and routing, the standard cells take 10,426 um² and
+the utilization is 62.0%, while the outline stays as derived here.
 
 Floorplan
 =========
@@ -692,9 +726,7 @@ afterwards. A 4.32 um margin around the core holds the power ring. Data flows fr
 
 At a depth of 32 the netlist counted 14,180 um² this way, with the SRAMs at their LEF outlines,
 which gave a core of 190.026 by 133.380 um and a die of 198.666 by 142.020 um (1.399:1), placed at
-57.8% utilization. The scan flops add about 0.073 um² per flop, so the same rule gives about
-15,930 um² at 48 and a core of about 201 by 141 um. That figure is an estimate, and the placement
-record in runs/ keeps the measured one.
+57.8% utilization. The frozen netlist is given under RTL freeze below.
 
 .. list-table::
    :header-rows: 1
