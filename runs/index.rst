@@ -63,6 +63,24 @@ the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1.
      - 0, not run
      - not measured
      - *Clock tree, routing and the first sign-off*
+   * - 8
+     - global route (trial, rejected)
+     - +77.9 ps at global route
+     - 0 at global route
+     - +15.0 ps at global route
+     - 47 / 90
+     - not run
+     - not measured
+     - *Clock tree, routing and the first sign-off*
+   * - 9
+     - global route (trial, rejected)
+     - +70.9 ps at global route
+     - 0 at global route
+     - +15.0 ps at global route
+     - 19 / 19
+     - not run
+     - not measured
+     - *Clock tree, routing and the first sign-off*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the
 figures of the recorded sign-off run, against which each later run is compared.

@@ -1,7 +1,7 @@
 Clock tree, routing and the first sign-off
 ==========================================
 
-Runs 4 to 7 took the depth-48 netlist (48,151 cells, RTL of commit 97ef7c6) from placement to GDS. Run 4
+Runs 4 to 9 took the depth-48 netlist (48,151 cells, RTL of commit 97ef7c6) from placement to GDS. Run 4
 was the first whole sign-off; run 5, with the fixes below, passed every check of the sign-off but its
 record of figures (commit fe8c44a; log ``build/signoff/full``).
 
@@ -67,13 +67,43 @@ Trials that were rejected
 - Run 7 lowered the hold margin to 5 ps. It halved the hold buffers at the clock tree (4,176 against
   8,309) but left the overflow at 98 and the fast-corner hold at +6.7 ps at global route, so the margin
   stays at 15 ps.
+- Run 8 moved the park SRAM 6 um further east (``FLOORPLAN_PARK_GAP`` 10), which opens 6 um of rows
+  between the halos west of it. The new column took 732 cells, but the traffic still crosses above the
+  park, the congestion spread west to x 90 um, and setup at global route lost 12.9 ps. The gap stays
+  at 4 um.
+- Run 9 took the routing reserve off M6 alone, from Run 5's clock tree. M6 has no pins and is the only
+  horizontal layer over the park. The overflow fell to 19 tracks, but setup at global route lost
+  19.9 ps, so M6 keeps its reserve of 0.10. A reserve of 0.05 changes no edge, because the adjusted
+  capacity is rounded down to whole tracks (8 or 9 tracks to a gcell edge).
+
+====================================== ============ ============ ============
+Figure at global route                 Run 5        Run 8        Run 9
+====================================== ============ ============ ============
+overflow, first / final                27 / 97      47 / 90      19 / 19
+setup slack, slow corner               +90.8 ps     +77.9 ps     +70.9 ps
+hold slack, fast corner                +15.0 ps     +15.0 ps     +15.0 ps
+hold buffers inserted                  2,046        1,745        1,933
+wirelength                             764,813 um   784,477 um   763,939 um
+====================================== ============ ============ ============
+
+Run 8 failed the placement's layout check (``chain 4 does not end on scan_out[4]``, 12,649 of 13,871
+flops traced) because the placement repair drove the scan path from ``u_invalidate.vpn[15]`` through a
+``CKINVDCx20`` inverter, which the check did not follow. The chain itself is whole, and the check
+now follows such inverters too. Run 8 was taken
+on to global route without the check, and neither run went through detailed routing.
 
 Open
 ----
 
 Global routing still ends 97 tracks over the adjusted capacity, one track on each of 97 gcell edges
 with physical tracks free, at x 110 to 130 um, y 80 to 100 um above the park SRAM; detailed routing
-finishes with no violation. Moving the park SRAM further from the south row would widen the neck, and
-is left to a change of the floorplan. The SRAM clock buffers stand 8 to 78 um from their macros because
-the pin channels have no rows; the slew at the SRAM clock pins reaches about 84 ps at the slow corner in
-the flow's report, while the sign-off's limit applies at typical, where it reads 43 ps.
+finishes with no violation. About 1,150 nets cross the neck on the horizontal layers (676 on M6, 263
+on M4 and 218 on M2), most of them short nets between cells on either side of the park's top. M2, M4
+and M6 are all full there, and M6 over the upper half of the park. The overflowing edges gather in the
+gcell columns under the M9 straps at x 114.3, 119.7, 125.1 and 130.5 um, where the stacks from the
+rails to M9 take horizontal tracks at every rail. These columns are about a sixth of the neck but hold
+50 of the 80 edges in the congestion report. Fewer rail stacks under those straps in the neck would
+return the tracks, and would need a new check of the IR drop. The SRAM clock buffers stand 8 to 78 um
+from their macros because the pin channels have no rows; the slew at the SRAM clock pins reaches about
+84 ps at the slow corner in the flow's report, while the sign-off's limit applies at typical, where it
+reads 43 ps.
