@@ -36,6 +36,9 @@ export FLOORPLAN_WEST_COLUMN = 17
 export FLOORPLAN_PIN_CHANNEL = 10
 export FLOORPLAN_PAIR_GAP = 2
 export FLOORPLAN_PARK_GAP = 4
+# the halo and four rows between each bank row and the core edge, for the bank clock buffers; the
+# row cut drops a strip of two or three
+export FLOORPLAN_CLOCK_ROWS = 3.24
 export MACRO_HALO = 2
 
 # taps
@@ -45,6 +48,7 @@ export TAP_ROW_MIN_WIDTH = 14
 
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_neck.tcl
 export PDN_RING_WIDTH = 0.8 0.8
 export PDN_RING_SPACING = 0.5 0.5
 export PDN_RING_OFFSET = 1.0 1.0
@@ -55,11 +59,11 @@ export PDN_M9_OFFSET = 2.0
 export PDN_V8_CUT_PITCH = 0.114
 export PDN_SRAM_M5_SPACING = 2.04
 export PDN_SRAM_M5_PITCH = 4.32
-# M8 over the SRAMs stays under the 0.64 um that M6 may be tall, since the stacks from M5 carry an
-# M6 pad as tall as the strap is wide
-export PDN_SRAM_M8_WIDTH = 0.6
-export PDN_SRAM_M8_SPACING = 2.1
-export PDN_SRAM_M8_PITCH = 5.4
+# Each M5 to M8 stack over an SRAM carries an M6 pad as tall as the M8 strap is wide, and M6 is the
+# only horizontal layer over a macro, so the M8 straps are narrow and as sparse as the M9 straps
+export PDN_SRAM_M8_WIDTH = 0.4
+export PDN_SRAM_M8_SPACING = 5.0
+export PDN_SRAM_M8_PITCH = 10.8
 export PDN_STACK_CUT_PITCH = 0.114
 
 # placement
@@ -76,13 +80,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_placed.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
 export CLOCK_REPORT_TCL = $(FLOW_SCRIPTS)/report_clocks.tcl
+export SCAN_ORDER_TCL = $(FLOW_SCRIPTS)/scan_order.tcl
 export BANK_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_SDC_FILE = $(PROJECT_HOME)/constraints/boaster_atc_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
   -root_buf BUFx16f_ASAP7_75t_SL -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 $(CTS_TOOL_ARGS)
-export HOLD_SLACK_MARGIN = 15
+# the flow's hold slack read 2.4 ps above the sign-off's at the fast corner, so the margin over the
+# hold uncertainty is twice that; the SRAM inputs get more at global route (flow/route_prepare.tcl)
+export HOLD_SLACK_MARGIN = 5
+export BANK_HOLD_GUARD = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl

@@ -24,7 +24,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DES
   LIMITS=signoff/boaster_atc.limits.toml
 
 # scripts up to placement; a change in the later stages keeps the placement
-place_scripts := $(addprefix flow/,floorplan.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl \
+place_scripts := $(addprefix flow/,floorplan.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_neck.tcl \
   scan_stitch.tcl report_placed.tcl)
 
 # a new netlist starts the layout afresh
@@ -63,7 +63,7 @@ place: ci-place
 $(flow_results)/3_place.def: $(flow_results)/1_2_yosys.v
 	$(MAKE) --no-print-directory -f flow/flow.mk place
 
-cts_scripts := flow/clock_prepare.tcl flow/clock_finish.tcl flow/report_clocks.tcl $(SYNTH_SDC)
+cts_scripts := flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_order.tcl flow/report_clocks.tcl $(SYNTH_SDC)
 route_scripts := flow/route_prepare.tcl flow/route_finish.tcl
 final_scripts := flow/final_prepare.tcl flow/report_final.tcl flow/report_clocks.tcl
 

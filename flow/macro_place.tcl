@@ -25,6 +25,7 @@ set west_column $::env(FLOORPLAN_WEST_COLUMN)
 set channel $::env(FLOORPLAN_PIN_CHANNEL)
 set pair_gap $::env(FLOORPLAN_PAIR_GAP)
 set park_gap $::env(FLOORPLAN_PARK_GAP)
+set clock_rows $::env(FLOORPLAN_CLOCK_ROWS)
 
 # banks by way, from the instance names of the lookup
 foreach inst [$block getInsts] {
@@ -44,13 +45,15 @@ foreach way {0 1 2 3} {
   set height [expr {[[$tag getMaster] getHeight] / double($dbu)}]
   set x [expr {$row_left + ($way % 2) * (2 * $width + $channel + $pair_gap)}]
 
-  # north row keeps its read pins at the bottom, south row is flipped so they face the band as well
+  # North row keeps its read pins at the bottom, south row is flipped so they face the band as well.
+  # That leaves the clock pins at the core edge, so each row stands off the edge by a strip of rows
+  # that holds the bank clock buffers beside their pins.
   if {$way < 2} {
-    set y [expr {$core_top - $height}]
+    set y [expr {$core_top - $height - $clock_rows}]
     set tag_orient MY
     set data_orient R0
   } else {
-    set y $core_bottom
+    set y [expr {$core_bottom + $clock_rows}]
     set tag_orient R180
     set data_orient MX
   }

@@ -3,7 +3,10 @@ set clock_report [open $::env(REPORTS_DIR)/${::clock_report_stage}_clocks.rpt w]
 # pins of each tree, walked from its port through buffers, inverters and clock gates
 set clock_means {}
 foreach clock [all_clocks] {
-  set nets [get_nets -of_objects [get_property $clock sources]]
+  set nets {}
+  foreach source [get_property $clock sources] {
+    lappend nets {*}[get_nets -quiet [get_full_name $source]]
+  }
   set tree_pins {}
   set sinks {}
   while {[llength $nets]} {
@@ -30,6 +33,14 @@ foreach clock [all_clocks] {
   puts $clock_report [format "%-9s sinks %5d  latency min %6.1f mean %6.1f max %6.1f ps  skew %5.1f ps  worst slew %5.1f ps at %s" \
     [get_name $clock] [llength $sinks] [lindex $arrivals 0] $mean [lindex $arrivals end] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] {*}$worst_slew]
+
+  # bank clock pins
+  foreach pin $sinks {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      puts $clock_report [format "%-9s bank clock pin slew %5.1f ps  latency %6.1f ps  at %s" [get_name $clock] \
+        [get_property $pin slew_max] [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+  }
 }
 
 # spread of the registers on port paths around the mean arrival of their clock

@@ -22,6 +22,7 @@ set placed_growth 0.10
 set target_aspect 1.4
 set west_column 15.0
 set pin_channel 10.0
+set clock_rows 4
 set scan_chains 8
 
 # settings of the flow, and the layer limits
@@ -102,8 +103,11 @@ if {[llength $macros] != 9 || [array size bank] != 8 || ![info exists park]} {
     if {[list [$tag getOrient] [$data getOrient]] ne $expected} {
       lappend failures "way $way banks are [$tag getOrient] and [$data getOrient], not $expected"
     }
-    if {[um $flush] < 0 || [um $flush] > 0.1} {
-      lappend failures "way $way banks are [um $flush] um off their core edge"
+    # the halo and the rows of the bank clock buffers lie between each bank row and its core edge
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set strip [expr {[um $halo] + $clock_rows * $row_height}]
+    if {[um $flush] < $strip || [um $flush] > $strip + 0.27} {
+      lappend failures "way $way banks are [um $flush] um off their core edge, not $strip to [expr {$strip + 0.27}] um"
     }
     set channel [um [expr {[[$data getBBox] xMin] - [[$tag getBBox] xMax]}]]
     if {abs($channel - $pin_channel) > 1.0} {
