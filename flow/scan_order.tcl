@@ -134,7 +134,7 @@ foreach order $chains {
   set left [lrange $order 1 end-1]
   set result [list [lindex $order 0]]
   set group {}
-  while {[llength $left]} {
+  while {[llength $left] || [llength $group]} {
     if {![llength $group]} {
       set leaf [[[lindex $left [nearest [lindex $result end] $left]] findITerm CLK] getNet]
       set group [lmap inst $left {expr {[[$inst findITerm CLK] getNet] eq $leaf ? $inst : [continue]}}]
@@ -177,6 +177,19 @@ while {$again} {
     }
     incr removed
     set again 1
+  }
+}
+
+# the chains as wired now, which must be the order above, with every flop once
+set ::scan_path_buffers {}
+if {[llength [lsort -unique [concat {*}$ordered]]] != $total} {
+  utl::error FLW 912 "the new order holds [llength [lsort -unique [concat {*}$ordered]]] of $total scan flops"
+}
+foreach order $ordered {
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    if {[scan_source [[$to findITerm SI] getNet]] ne $from} {
+      utl::error FLW 913 "scan input of [$to getName] is not driven by [$from getName] after the new order"
+    }
   }
 }
 
