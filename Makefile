@@ -3,11 +3,14 @@ include flow/flow.mk
 -include scripts/scan.mk
 -include model/murphi/model.mk
 include eco/eco.mk
+include flow/views.mk
+include eco/checks.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml
+SIGNOFF_ECO_CONFIG := signoff/boaster_atc_eco.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all lint bench ci ci-function ci-early signoff own-checks slvt-final views
+.PHONY: all lint bench ci ci-function ci-early ci-eco signoff own-checks slvt-final eco-checks
 
 all: layout
 
@@ -20,7 +23,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # what every landing must pass
-ci: ci-function ci-place equivalence ci-early check-floorplan-bad kit-update-check kit-update-check-bad
+ci: ci-function ci-place equivalence ci-early ci-eco check-floorplan-bad
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -29,11 +32,20 @@ ci-function:
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(flow_results)/3_3_place_gp.def -j $(SIGNOFF_CORES)
 
-# the whole sign-off from a clean checkout, then the project's own checks; every part runs
-signoff: layout views
+# the ECO's configuration, and its constraints and taps on CI's placement
+ci-eco: kit-update
+	signoff validate $(SIGNOFF_ECO_CONFIG)
+	signoff run $(SIGNOFF_ECO_CONFIG) --early $(flow_results)/3_3_place_gp.def -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_eco
+
+# the whole sign-off of both levels from a clean checkout, then the project's own checks on both
+# layouts; every part runs
+signoff: layout eco views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # targets of the specification that the sign-off command does not measure
@@ -47,13 +59,10 @@ own-checks:
 slvt-final:
 	tclsh scripts/slvt_share.tcl $(flow_results)/6_final.def
 
-# hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-VIEWS_DIR := build/views
-views: layout
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow fast typical; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(flow_results)/6_final.def VIEWS_DIR=$(VIEWS_DIR) \
-	    VIEWS_CORNER=$$corner openroad -exit -no_init flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(flow_results)/6_final.gds $(VIEWS_DIR)/boaster_atc.gds
+# the ECO's own targets, each with its failing input, and the frozen checks on the ECO layout
+eco-checks:
+	status=0; \
+	for target in eco-banned eco-banned-bad eco-placement eco-placement-bad eco-own-checks; do \
+	  $(MAKE) --no-print-directory $$target || { echo "eco check $$target failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -44,3 +44,6 @@ foreach cell [lsort [array names count]] {
   }
 }
 puts "banned instances: $total of $instances in $netlist"
+if {$total} {
+  exit 1
+}

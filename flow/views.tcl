@@ -2,7 +2,14 @@
 set platform $::env(PLATFORM_DIR)
 set def $::env(LAYOUT_DEF)
 set out $::env(VIEWS_DIR)
+set work $::env(VIEWS_WORK)
 set corner $::env(VIEWS_CORNER)
+set layer_rc $::env(VIEWS_RC)
+set rules $::env(VIEWS_RULES)
+if {$corner ni {SS TT FF}} {
+  error "VIEWS_CORNER is $corner, not SS, TT or FF"
+}
+set_thread_count $::env(VIEWS_THREADS)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -12,12 +19,11 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 
 # liberty of the corner
-set suffix [dict get {slow SS fast FF typical TT} $corner]
 foreach vt {R L SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*] {
-      read_liberty $lib
-    }
+  foreach library [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
@@ -25,23 +31,27 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 read_def $def
 
-# the block's constraints as resolved after the clock tree, less the driving cells, which the chip's
-# own drivers replace and which the timing view would otherwise count into every arc
+# parasitics
+source $layer_rc
+extract_parasitics -ext_model_file $rules
+
+# The block's constraints as resolved after the clock tree, less the driving cells, which the chip's own
+# drivers replace and which the timing view would otherwise count into every arc. They are read after
+# extraction, so that the port budgets are referred to the extracted clock arrivals.
 set ::clock_tree_built 1
 set in [open constraints/boaster_atc_func.sdc]
 set constraints [regsub -all -line {^set_driving_cell .*$} [read $in] {}]
 close $in
-set copy [open $out/constraints_$corner.sdc w]
+set copy [open $work/constraints_$corner.sdc w]
 puts $copy $constraints
 close $copy
-read_sdc $out/constraints_$corner.sdc
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/boaster_atc_$corner.spef
+read_sdc $work/constraints_$corner.sdc
 
 write_timing_model -library_name boaster_atc_$corner $out/boaster_atc_$corner.lib
 
-if {$corner eq "slow"} {
+# views that do not depend on the corner, since the kit has one set of extraction rules
+if {$corner eq "SS"} {
+  write_spef $out/boaster_atc.spef
   write_abstract_lef $out/boaster_atc.lef
   write_verilog -remove_cells {TAPCELL*} $out/boaster_atc.v
   write_sdc -no_timestamp $out/boaster_atc.sdc
