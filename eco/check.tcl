@@ -8,6 +8,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_update/rcx_patterns.rules
 write_spef $eco_out/$checked.spef
 read_spef $eco_out/$checked.spef
+read_constraints
 
 report_slack "extracted"
 report_checks -path_delay max -scenes {slow shift_slow} -group_path_count 5 -format full_clock_expanded \

@@ -4,6 +4,7 @@ source eco/setup.tcl
 
 # one more round on the extracted parasitics, routed incrementally
 read_spef $eco_out/5_detailed_route.spef
+read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/route_prepare.tcl
 global_route -start_incremental

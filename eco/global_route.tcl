@@ -11,8 +11,12 @@ global_route -start_incremental
 record "wires removed for rerouting: [destroy_wires $nets] of [llength $nets] changed nets"
 global_route -end_incremental
 
-# slack under the raised layer rc with global-route parasitics
+# Slack under the raised layer rc with global-route parasitics. The port budgets count from the mean
+# clock arrival at the time the constraints are read, so they are read again with the parasitics in
+# place, and the SRAM hold guard after them.
 estimate_parasitics -global_routing
+read_constraints
+source flow/route_prepare.tcl
 report_slack "global route"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout net} -digits 1 > $eco_out/reports/3_setup_paths.txt

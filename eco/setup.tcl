@@ -27,8 +27,11 @@ set block [ord::get_db_block]
 # modes
 # The func mode keeps the flow's scenes slow and fast. The shift mode gets its own pair.
 set ::clock_tree_built 1
-read_sdc -mode func constraints/boaster_atc_func.sdc
-read_sdc -mode shift constraints/boaster_atc_shift.sdc
+proc read_constraints {} {
+  read_sdc -mode func constraints/boaster_atc_func.sdc
+  read_sdc -mode shift constraints/boaster_atc_shift.sdc
+}
+read_constraints
 foreach corner {slow fast} {
   define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
 }
