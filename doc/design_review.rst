@@ -4,8 +4,9 @@ Boaster-ATC Design Review
 
 The plan was reviewed by working concrete cases through it step by step, against the requirements
 and the sign-off limits. Each failing case below was fixed in the plan, or is kept with the reason
-for no change. Cases R1 to R12 were found in the plan as first written, and S1 to S6 in the plan
-after those fixes. A bench run is named by its plusargs, a protocol model by its name in
+for no change. Cases R1 to R12 were found in the plan as first written, S1 to S6 in the plan
+after those fixes, and E1 to E6 in the plan of the kit-update ECO, after the frozen design's first
+sign-off. A bench run is named by its plusargs, a protocol model by its name in
 *Boaster-ATC Protocol Models*, and a synthesis or layout result by its record in runs/.
 
 .. list-table::
@@ -165,3 +166,50 @@ after those fixes. A bench run is named by its plusargs, a protocol model by its
      - The completion's size is decoded, and the translated address bits below it are replaced by
        the virtual address bits whenever a fill or a replay uses the entry's result.
      - ``+test=completion``
+   * - E1
+     - Repair upsizes a frozen cell (AND2x2, 6 sites, to AND2x4, 10 sites) at its origin. Its
+       neighbour is FIRM and cannot move, the overlap stays, and placement fails in sign-off.
+     - serious
+     - A resized frozen cell keeps its origin. A neighbour that it would overlap is released,
+       legalized and counted against the 5% that may move. Registers and clock cells are never
+       released, so the resized cell moves in their place.
+     - ECO record in runs/ (resized cells, released neighbours, share kept), the ECO's sign-off
+       placement check
+   * - E2
+     - Repair on placement estimates sees the raised M2 to M5 capacitance only through the
+       averaged wire RC, while the sign-off extracts every net with the raised rules.
+     - serious
+     - Incremental global route first, then repair on global-route parasitics under the raised
+       layer RC. After detailed routing the layout is extracted with the raised rules, and
+       anything that fails gets one more repair round.
+     - ECO record in runs/ (slack at SS and FF at global route and after extraction), the ECO's
+       sign-off slack check
+   * - E3
+     - "The two smallest buffers" has two readings. The derivation bans the HB cells and BUFx2,
+       while counting only the BUF cells bans BUFx2 and BUFx3. A resize to a fixed BUFx3 would fail
+       the second reading.
+     - serious
+     - The resize target is the smallest allowed cell of the family from the derived list, and the
+       ECO adds and resizes to no BUFx3. The rule and the other reading are stated in *Boaster-ATC
+       Specification*, section Kit update, and the frozen layout's BUFx3 count is reported.
+     - ``make eco-banned`` on the ECO netlist and ``make eco-banned-bad`` on the frozen one, BUFx3
+       counts in the ECO record
+   * - E4
+     - A net near the 320 ps slew limit in the frozen layout rises by up to 10% under the raise and
+       fails the electrical check at SS, because only setup and hold were repaired.
+     - serious
+     - Slew, capacitance and fanout are repaired under the raised RC before timing.
+     - The ECO's sign-off electrical check
+   * - E5
+     - The kept-placement share counted every instance but banned and filler cells, so about 3,000
+       taps, always kept, let about 150 more logic cells move than allowed.
+     - minor
+     - The share counts logic cells only: no macros, taps, endcaps, fillers or banned cells.
+     - ``make eco-placement``, and ``make eco-placement-bad`` on a copy with one logic cell in 16
+       moved or renamed
+   * - E6
+     - Both hand-off LEFs were to be equal, but abstract obstructions follow the routed shapes,
+       which the ECO changes.
+     - minor
+     - Outline and pins must be equal. Obstructions may differ.
+     - ``make views``, which compares the two abstracts, and ``make views-check-bad``

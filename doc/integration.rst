@@ -14,10 +14,9 @@ Pins and edges
 ==============
 
 The engine ports face the engines on the west, and the endpoint and the translated port face the
-endpoint on the east. The die is a 1.4:1 rectangle, wider than tall, sized from the synthesized
-netlist. At the default ``TRACKER_DEPTH`` of 48 it is estimated at about 210 by 150 um, and the
-placement record in runs/ keeps the measured size. A trial at a depth of 32 gave 198.666 by
-142.020 um.
+endpoint on the east. The die is 209.358 by 149.580 um (31,316 um2, 1.4:1), with a core of
+200.718 by 140.940 um, as measured on the frozen layout (run 5 and every later layout run). It is
+sized from the frozen synthesized netlist at 56% starting utilization and does not change.
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +138,56 @@ Power
 
 The block's supply pins are its vertical M9 straps, 0.4 um wide at a 10.8 um pitch, and the top
 connects its grid to them. An M8 and M9 ring runs in the 4.32 um margin around the core, and M8
-inside the block is used only over the SRAMs. Signals inside the block use M1 to M7.
+inside the block is used only over the SRAMs. Signals inside the block use M2 to M7.
 
 The block's own static IR drop is limited to 3% per rail, measured from its straps with 3 mW for
-each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128``. The drop of the chip's grid up to the
-straps adds to it, so the chip's budget has to be shared between the levels.
+each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128``. The frozen layout takes 2.05% (run 24)
+and the ECO 2.07% (run 26), each fed along all its M9 straps, so the chip's grid up to the straps has the rest of
+a 3% budget, about 1 point, and the two levels together have to stay within the chip's own budget.
+The largest drop lies in the rows above the park SRAM, where the rails are fed along M1 and M2 from
+the stacks on either side. The SRAM timing, power and drop rest on the kit's typical-only SRAM views
+and are estimates.
+
+
+Databases
+=========
+
+Two databases are handed off. Both have the same outline, pins, pin order, macros, taps and clock
+tree, and the same logic function, proved equal to the frozen synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Figure
+     - Frozen (run 24)
+     - ECO (run 26)
+   * - purpose
+     - the block built with the kit as installed, for a top that closes before the kit update
+     - the block under the updated kit, for the chip's tape-out
+   * - cells
+     - 58,709 placed cells, 3,148 of them BUFx2, which the update bans
+     - 58,067 placed cells, none banned; 1,886 banned hold buffers removed, 1,262 banned
+       buffers resized to BUFx4, 1,244 cells added (1,243 BUFx4 and one tie cell)
+   * - extraction
+     - the kit's rules
+     - the kit's rules with M2 to M5 capacitance raised by 10%
+   * - setup slack at SS
+     - +89.1 ps
+     - +68.3 ps (raised rules)
+   * - hold slack at FF
+     - +5.6 ps
+     - +6.0 ps (raised rules)
+
+The top should integrate the ECO views. The frozen views stay valid only with the kit as installed.
 
 
 Hand-off views
 ==============
+
+``make views`` writes both hand-offs into ``build/views/frozen`` and ``build/views/eco``, each with
+the views below, and checks that the two abstracts have the same outline and pins. No built view is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -160,40 +200,33 @@ Hand-off views
      - Final layout, standard cells and SRAM macros merged
      - one
    * - LEF
-     - Abstract with outline, pins, M9 supply straps and obstructions
+     - Abstract with outline, pins, M9 supply straps and obstructions; the obstructions of the two
+       databases differ where the ECO rerouted
      - one
    * - Liberty
      - Timing model of the block at its pins
-     - slow (SS, 0.63 V, 100 °C) and fast (FF)
+     - SS (0.63 V, 100 °C), TT and FF
    * - netlist
      - Verilog of the final layout, with scan chains and macro instances
      - one
    * - SPEF
-     - Parasitics of the final layout
-     - the kit's one RC set
+     - Parasitics of the final layout, with the database's own extraction rules
+     - one RC set
    * - SDC
-     - The block's constraints
-     - func and shift
+     - The block's functional constraints, written out resolved, sourcing no file
+     - func
 
 Each corner's Liberty model is written in a session of its own, from constraints without a driving
-cell on the clock port. With both corners loaded, the fast model would carry the slow
+cell on the clock port. With several corners loaded, the fast model would carry the slow
 clock-to-output and hide hold misses at the top, and a driving cell would be counted into every
-arc. Arcs through the SRAM macros rest on their typical-only views with a 10% derate and are
-estimates.
-
-``make signoff`` builds the frozen database and then the ECO from a clean checkout and the
-installed tools, and runs the sign-off on each. The hand-off target of the Makefile writes the
-views above from the same final databases into the build folder. No built view is committed.
-
-The ECO replaces every instance of the cells that the kit update bans and meets the same limits
-under the raised M2 to M5 capacitance, with at least 95% of the other frozen standard cells kept
-in place. The top should integrate the ECO views once the ECO signs off.
+arc. The ECO's SPEF and Liberty come from the raised extraction rules. Arcs through the SRAM macros
+rest on their typical-only views with a 10% derate and are estimates.
 
 
 Sign-off status
 ===============
 
-The block is not signed off until ``make signoff`` gives SIGNOFF PASS for both the frozen and the
-ECO configuration and the project's own checks pass. Until then every miss is listed in the
-project's pending list with its figure, and the views handed off are preliminary. The README
-states the current status.
+``make signoff`` builds the frozen database and the ECO from a clean checkout, runs the sign-off on
+both and the project's own checks on both layouts, and fails if any of them fails. The block is
+signed off only when both configurations give SIGNOFF PASS and every own check passes. The README
+states the current status and the release.

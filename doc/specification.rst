@@ -537,6 +537,13 @@ inverted output, so the data inverts at every flop of a chain. Each first stage 
 is stitched just before its second stage, so no chain ends on one. The clock gates pass the clock
 in shift because their test enable is ``scan_en``.
 
+Once the clock tree is built, each chain is ordered again. It keeps its flops, its first flop and
+its last, and the flops between follow one leaf net of the tree at a time, nearest first, so that
+most shift hops join two flops on one leaf buffer and see almost no skew. Hold repair comes after
+this order, with a margin of 5 ps over the 10 ps hold uncertainty. That is twice the 2.4 ps by
+which the flow's hold slack at the fast corner read above the sign-off's on the first full layout
+(+15.0 ps against +12.6 ps).
+
 
 Timing budget
 =============
@@ -738,22 +745,32 @@ which gave a core of 190.026 by 133.380 um and a die of 198.666 by 142.020 um (1
      - Engine port buffers and the arbiter, beside the engine pins (15 um of rows and the 2 um
        halo of the banks).
    * - north macro row
-     - Ways 0 and 1, flush with the north core edge.
+     - Ways 0 and 1, 3.24 um below the north core edge.
    * - south macro row
-     - Ways 2 and 3, flush with the south core edge, then the park SRAM.
+     - Ways 2 and 3, 3.24 um above the south core edge, then the park SRAM.
+   * - clock rows
+     - Four rows between each bank row and its core edge, beyond the 2 um halo, for the bank clock
+       buffers.
    * - band between the rows
-     - L1 to L3, the core height less two 42 um rows (49 um at a depth of 32).
+     - L1 to L3, the core height less two 42 um rows and their clock rows (50 um).
    * - east region
      - Tracker, park controller, invalidation unit and stream slices, with the L3 decision at the
        band's east end beside the tracker. APB slave and registers in the north-east corner.
 
 The ``fakeram_256x64`` is 16.72 um wide and 42 um high, with all its pins on one 42 um edge (M4),
-read data at one end and address, control and clock at the other. Within a row each way's tag and
-data banks face each other across a shared pin channel of 10 um, the tag bank mirrored, and the
+read data at one end and address, control and clock at the other, the clock pin 0.34 um from the
+corner. Within a row each way's tag and data banks face each other across a shared pin channel of 10 um, the tag bank mirrored, and the
 two ways of a row stand 2 um apart. A row is then 4 x 16.72 + 2 x 10 + 2 = 88.9 um long. The
 read-data pins are at the end of each macro nearest the band, so the north row is not flipped and
 the south row is flipped in y. In DEF terms the tag and data banks of a way are FN and N in the
 north row, and S and FS in the south row.
+
+The clock pins then lie at the ends of the pin channels next to the core edge, where the channel
+has no rows. Each bank row therefore stands off its core edge by the 2 um halo and four rows, and
+each bank's clock buffer is placed on the free site nearest its clock pin, about 3 um away. The
+park SRAM's clock pin is at its top corner, beside the rows east of it. Each of the nine buffers is
+driven from the net above the leaf buffer nearest to it, so that it clocks its SRAM with the
+registers around it.
 
 The park SRAM (16.72 um by 84 um) stands 4 um east of the south row, flush with the south edge, and
 mirrored (FN) so that its pins face east into the tracker. It is kept off the east edge, which needs
@@ -807,6 +824,11 @@ by via stacks straight to vertical M9 straps (0.4 um wide at a 10.8 um pitch). M
 the SRAMs, because M8 straps above the rows would block the via stacks from the rails. Over each
 SRAM, M5 straps reach its M4 supply pins and M8 straps join them to M9. An M8 and M9 ring in the
 core margin closes the mesh around the park SRAM. The block's supply pins are its M9 straps.
+
+Between the top of the park SRAM's halo and the north row, east of the south row, the rail stacks
+are left out. Every stack takes horizontal tracks on M4 and M6 at each rail, and the band's
+traffic to the tracker turns east there, over the park SRAM. The rails in that patch, about 21 um
+by 10 um, are fed along M1 and M2 from the stacks on either side.
 
 Static IR drop is limited to 3% per rail, with 3 mW for each ``fakeram_256x64`` and 5 mW for the
 ``fakeram_256x128``. At most 35% of the cells are SLVT, and 2.2% were after placement at a depth of
@@ -897,3 +919,96 @@ requests, Translation Requests and completions, invalidations), and one covers t
 pipeline cycle by cycle. ``make model`` runs both outside CI. Their sizes, results, what they
 leave out and the decisions that they settled are given in *Boaster-ATC Protocol Models*. The runs
 that cover each reviewed failing case are listed in *Boaster-ATC Design Review*.
+
+
+Kit update
+==========
+
+The kit release that follows the frozen design bans the weakest AOI, OAI, inverter and buffer cells
+in every Vt and raises the capacitance per unit length of M2 to M5 by 10%. The frozen design's RTL,
+constraints and flow scripts stay as they are, so ``make layout`` still rebuilds the frozen database,
+and the update is made by an ECO on a copy of that routed database. The kit update needs no RTL or
+test change.
+
+Derived kit
+-----------
+
+``make kit-update`` derives the update from the installed ASAP7 platform into ``build/eco/kit``: a
+layer RC script with the M2 to M5 capacitance raised by 10%, extraction rules with the capacitance of
+every M2 to M5 wire table raised by 10%, and the list of banned cells. Nothing of the kit is copied.
+The derivation and its record are described in *Kit-update scripts*.
+
+Cells are grouped into families by the output function in the SS Liberty of each Vt. Every AOI and
+OAI family loses its lowest drive, and the inverters and buffers lose their two lowest drives, which
+bans 35 cells in each Vt. The buffer family is every cell whose function is its input, so its two
+lowest drives are the HB delay cells (drive 0.67) and BUFx2. A reading that counts only the cells
+named BUF would ban BUFx2 and BUFx3 instead. That reading is not used, because the classification is
+by function and the HB cells are buffers in the kit's Liberty. The ECO nevertheless adds and resizes
+to no BUFx3, so that what it adds meets both readings. The frozen layout's own BUFx3 instances (803 in
+run 24) stay and are reported.
+
+ECO stages
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - prepare
+     - Reads the frozen database with the raised layer RC, bars every banned master and BUFx3,
+       removes the fillers, locks the clock tree, macros and taps, and marks every other cell FIRM.
+   * - replace
+     - Removes each banned hold buffer and joins its nets again, and resizes every other banned
+       instance to the smallest allowed cell of its family in the same Vt (BUFx2 to BUFx4), keeping
+       its origin. A FIRM neighbour that it would overlap is released and legalized.
+   * - global route
+     - Routes the changed nets incrementally.
+   * - repair
+     - On global-route parasitics under the raised layer RC: slew, capacitance and fanout, then hold
+       at FF and setup at SS in both modes, with new cells only.
+   * - detailed route
+     - Routes the changed nets incrementally to no violation.
+   * - check
+     - Extracts with the raised rules and times SS and FF in both modes, with one more repair and
+       incremental route if anything fails.
+   * - finish
+     - Releases the FIRM marks, fills, and writes the database, DEF, netlist and GDS.
+
+The ECO keeps the logic function, the ports, their pins and order, the outline, the macros, the taps
+and the clock tree. It may remove banned hold buffers, resize banned cells, add buffers of allowed
+masters, move up to 5% of the frozen logic cells, and reroute the nets that it changes together with
+the neighbours that the router moves.
+
+Targets
+-------
+
+The ECO database is signed off by ``signoff/boaster_atc_eco.toml``, with the same limits as the
+frozen design, the raised extraction rules at SS, TT and FF, and a ``[frozen]`` table that starts from
+the frozen final database and keeps the logic, ports, pins, pin order, outline and clock tree. Its
+equivalence reference is the frozen synthesized netlist. Its own targets are measured by project
+scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Target
+     - Measure
+     - Make target
+   * - no banned instance
+     - instances of banned masters in the ECO netlist, exactly 0
+     - ``eco-banned``
+   * - placement kept
+     - share of the frozen layout's logic cells (standard cells other than macros, taps, endcaps,
+       fillers and banned cells) that keep name, location and orientation, at least 95%
+     - ``eco-placement``
+   * - frozen own checks
+     - scan shift through every chain, four-state simulation of the ECO netlist, SLVT share at
+       most 35%, floorplan, pin sides and routing layers
+     - ``eco-own-checks``
+
+Each measuring script is seen to fail once on a bad input: the count on the frozen netlist
+(``eco-banned-bad``) and the share on a copy of the frozen layout with one logic cell in 16 moved or
+renamed (``eco-placement-bad``).

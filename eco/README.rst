@@ -1,5 +1,5 @@
-Kit update
-==========
+Kit-update scripts
+==================
 
 The kit release that follows the frozen design bans the weakest AOI, OAI, inverter and buffer cells in
 every Vt and raises the capacitance per unit length of M2 to M5 by 10%, in extraction and in the flow's
@@ -90,16 +90,13 @@ Targets and checks
      - Result
    * - ``make kit-update``
      - derives the kit update into ``build/eco/kit``
-   * - ``make kit-update-check``
-     - compares derived values with kit values typed into ``tests/eco/check_kit_update.tcl`` and fails on
-       any difference
-   * - ``make kit-update-check-bad``
-     - corrupts a copy with four typical mistakes (``tests/cases/kit_update_wrong.tcl``) and requires the
-       check to fail on each
    * - ``make banned-count``
      - counts banned instances in ``ECO_NETLIST`` (the final netlist of the flow by default)
    * - ``make eco-measure DEF=...``
      - setup WNS and TNS at SS and hold at FF of a layout, under the kit RC and the raised RC
+   * - ``make eco``
+     - runs the ECO stages on ``ECO_SOURCE`` (the flow's ``6_final.odb`` by default) and writes
+       ``eco_final.odb``, ``.def``, ``.v`` and ``.gds`` into ``ECO_RESULTS`` (``build/eco/results``)
 
 ``eco/measure_slack.tcl`` reads the layout with the platform and SRAM LEFs, the SS and FF Liberty with
 the SRAM views and ``constraints/boaster_atc_func.sdc`` with the clock tree marked as built. For each
@@ -107,37 +104,111 @@ RC it sources the matching ``setRC.tcl`` and extracts with the matching rules. A
 no wires, so its nets are estimated from the averaged wire RC instead, and the report says so. The
 failing endpoint counts are taken over both corners.
 
+ECO stages
+----------
+
+The ECO works on a copy of the frozen routed database, so the RTL, constraints and flow scripts stay as
+they are and ``make layout`` still rebuilds the frozen design. Each stage is a script in ``eco/`` that
+reads the database of the stage before, writes its own into ``ECO_OUT`` (``build/eco``) and appends
+its figures to ``ECO_OUT/reports``. ``make eco`` gathers them in ``eco_record.rpt``. Every stage reads
+the SS and FF Liberty with the SRAM views as the flow's corners ``slow`` and ``fast``, times the func
+mode on these and the shift mode on ``shift_slow`` and ``shift_fast``, and sources the raised
+``setRC.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Work
+   * - prepare
+     - ``prepare.tcl``
+     - counts banned and BUFx3 instances, removes the fillers, locks the clock tree and marks every
+       other placed instance FIRM
+   * - replace
+     - ``replace.tcl``
+     - removes the banned hold buffers, resizes every other banned instance, legalizes
+   * - global route
+     - ``global_route.tcl``
+     - reroutes the changed nets incrementally and reports slack on global-route parasitics
+   * - repair
+     - ``repair.tcl``
+     - repairs slew, capacitance and fanout, then hold and setup, and reroutes globally
+   * - detailed route
+     - ``detailed_route.tcl``
+     - routes the changed nets and fails on any violation left
+   * - check
+     - ``check.tcl``, ``check_repair.tcl``
+     - extracts with the raised rules and checks setup at SS, hold at FF and the electrical limits in
+       both modes, with one more repair round if anything fails
+   * - finish
+     - ``finish.tcl``
+     - releases the FIRM marks, fills, compares pins, macros, taps and the clock tree with the frozen
+       layout and writes the results
+
+The frozen cells are FIRM, so legalization and repair move, size or remove none of them unless a stage
+releases it. The clock tree cells are locked like the macros and taps and are never released. Repair
+runs with the nets of the clocks held as they are, without cell moves, pin swaps, cloning or buffer
+removal, so its own work is new cells only. The margins are 5 ps for hold and 0 for setup
+(``ECO_HOLD_MARGIN``, ``ECO_SETUP_MARGIN``), and new cells may be legalized up to
+``ECO_MAX_DISPLACEMENT`` (10 um) away.
+
+A banned buffer named ``hold<n>`` by the flow's hold repair is removed and its loads go back onto its
+input net. Hold is repaired afterwards with allowed cells. Every other banned instance is resized to
+the smallest allowed cell of its family in the same Vt, read from the family lines of
+``kit_update.log`` in the order of rising drive. A cell is allowed if it is not banned, not barred by
+the flow's dont-use list and not BUFx3, so BUFx2 becomes BUFx4. A family without an allowed cell stops
+the stage. Under the reading of "the two smallest buffers" that counts only the BUF cells, BUFx3 is
+banned as well, so the ECO never adds or resizes to BUFx3. The frozen layout's own BUFx3 instances stay
+and are counted in the record.
+
+A resized frozen cell keeps its placement origin (the lower-left corner of the placed cell, as in
+DEF). A FIRM neighbour that it then overlaps is released, legalized and marked FIRM again, and it
+counts as moved. Where the overlap is with a locked cell, a register, another resized cell or the end of
+a row, the resized cell itself is legalized instead, so that no clock net is rerouted for a
+neighbour. The share of frozen logic cells that moved (standard cells
+other than taps, fillers and banned cells) is reported after each placement change, and finish fails
+above 5%. The ECO also fails if any banned instance or any BUFx3 of its own is left,
+or if a pin, macro, tap or clock tree cell differs from the frozen layout.
+
+Incremental routing follows the edits. The wires of every net whose pins changed or moved are
+destroyed, the incremental global route gives them new guides, and the detailed router routes them
+while the sound wires stay. Timing at global route uses global-route parasitics under the raised layer
+RC. The check extracts the routed layout with the raised rules and writes the SPEF, which the extra
+repair round also reads.
+
 Frozen layout
 -------------
 
-Measured on the routed layout of the first full pass (65,876 instances). The synthesized netlist holds
-no banned cell, because synthesis already leaves out every xp drive. The layout holds 8,744 BUFx2
-instances (8,543 RVT, 131 LVT, 70 SLVT): 7,314 hold buffers, 615 input and 438 output buffers, 338
-from rebuffering and 39 from slew repair.
+Measured on the routed layout of run 24 (58,718 cells without taps and fill). The synthesized netlist
+holds 2 BUFx2, from synthesis's own buffering. The layout holds 3,148 BUFx2 instances (3,104 RVT, 33
+LVT, 11 SLVT): 1,886 hold buffers, 595 input and 480 output buffers, 173 from rebuffering and 14 from
+slew repair. It also holds 803 BUFx3, which are banned only under the reading of the buffer clause that
+is not used. ``make eco-measure`` on the same layout gives:
 
 .. list-table::
    :header-rows: 1
 
    * - RC
-     - Extracted net capacitance (pF)
      - Setup WNS at SS (ps)
      - Setup TNS at SS (ps)
      - Hold WNS at FF (ps)
      - Hold TNS at FF (ps)
    * - kit
-     - 106.4
-     - 77.3
+     - 86.3
      - 0
-     - 11.3
+     - 5.6
      - 0
    * - raised
-     - 114.8
-     - 71.9
+     - 80.5
      - 0
-     - 11.3
+     - 5.9
      - 0
 
-The raised RC costs 5.4 ps of setup slack and leaves hold unchanged, so the ECO is set by the banned
-cells rather than by timing. The SRAM views are typical only, so slack on SRAM paths is an estimate. The
-estimate from the averaged wire RC on the tree DEF of the same pass moves setup from 49.4 to 28.3 ps,
-which shows the bound above at work.
+The raised RC costs 5.8 ps of setup slack and leaves hold where it was, so the ECO is set by the
+banned cells rather than by timing. The SRAM views are typical only, so slack on SRAM paths is an
+estimate. On run 4's layout, with 8,744 BUFx2 of which 7,314 were hold buffers, the same measure gave
+77.3 and 71.9 ps of setup under the two RCs.
+
+The kit update needs no RTL or test change, so ``eco/`` holds no patch; its scripts work on the
+database alone.
