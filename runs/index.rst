@@ -4,7 +4,8 @@ Runs
 One row per layout run that decided something. Slack is the worst at the slow corner (setup) and the
 fast corner (hold) as the sign-off run or the named stage reports it; overflow is the global router's
 count of gcell edges over their adjusted capacity, first pass and final; DRC is the router's count and
-the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1.
+the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 24 is the frozen layout of record and run 26 its ECO;
+for an ECO run the overflow is what its incremental global route reads from the frozen database.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,150 @@ the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1.
      - not run
      - not measured
      - *Clock tree, routing and the first sign-off*
+   * - 10
+     - clock tree (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 11
+     - detailed route (trial)
+     - +43.5 ps at global route
+     - 0 at global route
+     - +7.2 ps at global route
+     - 20 / 20
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 12
+     - GDS (trial), power and IR drop
+     - +35.9 ps at global route
+     - 0 at global route
+     - +8.1 ps at global route
+     - 68 / 211
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 13
+     - GDS (trial)
+     - +64.9 ps at global route
+     - 0 at global route
+     - +7.4 ps at global route
+     - 17 / 53
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 14
+     - GDS (trial), sign-off slack, power and IR drop
+     - +62.3 ps at global route
+     - 0
+     - +6.9 ps (fast, sign-off)
+     - 18 / 3
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 15
+     - global route (trial, rejected)
+     - +56.3 ps at global route
+     - 0 at global route
+     - not kept
+     - 33 / 59
+     - not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 16
+     - GDS (trial), sign-off slack, power and IR drop
+     - +99 ps (sign-off)
+     - 0
+     - -1.3 ps (fast, sign-off)
+     - 16 / 14
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 17
+     - GDS (trial, rejected)
+     - +54.7 ps at global route
+     - 0 at global route
+     - +1.6 ps (fast, flow)
+     - 17 / 76
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 18
+     - GDS (trial)
+     - +49.7 ps at global route
+     - 0 at global route
+     - +6.4 ps (fast, flow)
+     - 16 / 14
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 19
+     - GDS (trial, rejected)
+     - -12.1 ps at global route
+     - not kept
+     - +8.4 ps (fast, flow)
+     - 18 / 15
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 20
+     - GDS (trial, rejected)
+     - -3.1 ps at global route
+     - not kept
+     - +8.0 ps (fast, flow)
+     - 18 / 17
+     - 0, not run
+     - not measured
+     - *Closure of the frozen layout*
+   * - 21
+     - GDS, whole sign-off (pass), scan shift check failed
+     - +96.8 ps
+     - 0
+     - +5.2 ps (fast)
+     - 16 / 14
+     - 0, 0
+     - die 31,316 um2, cells 9,799 um2, 59.8%
+     - *Closure of the frozen layout*
+   * - 22
+     - ECO of run 21 (superseded)
+     - +71.1 ps after extraction, raised rules
+     - 0
+     - +8.2 ps after extraction
+     - 635 read from the database
+     - 0, not run
+     - not measured
+     - *Kit-update ECO*
+   * - 24
+     - GDS, whole sign-off, frozen layout of record
+     - +89.1 ps
+     - 0
+     - +5.6 ps (fast)
+     - 12 / 10
+     - 0, 0
+     - die 31,316 um2, cells 9,814 um2, 59.8%
+     - *Closure of the frozen layout*
+   * - 25
+     - ECO of run 24, whole sign-off failed on hold
+     - +59.1 ps after extraction, raised rules
+     - 0
+     - -7.6 ps (fast, sign-off, 29 endpoints)
+     - 626 read from the database
+     - 0, not kept
+     - not measured
+     - *Kit-update ECO*
+   * - 26
+     - ECO of run 24, whole sign-off
+     - +68.3 ps (raised rules)
+     - 0
+     - +6.0 ps (fast)
+     - 626 read from the database
+     - 0, 0
+     - die 31,316 um2, cells 9,840 um2, 59.9%
+     - *Kit-update ECO*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the
 figures of the recorded sign-off run, against which each later run is compared.
