@@ -1,6 +1,7 @@
 include flow/flow.mk
 -include tools/sim.mk
 -include scripts/scan.mk
+-include tools/scan.mk
 -include model/murphi/model.mk
 include eco/eco.mk
 include flow/views.mk
