@@ -185,42 +185,84 @@ The top should integrate the ECO views. The frozen views stay valid only with th
 Hand-off views
 ==============
 
-``make views`` writes both hand-offs into ``build/views/frozen`` and ``build/views/eco``, each with
-the views below, and checks that the two abstracts have the same outline and pins. No built view is
-committed.
+``make views`` writes the frozen hand-off into ``build/views/frozen`` and the ECO's into
+``build/views/eco``. Both folders hold the same twelve files, and no built view is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 28 44 10 18
 
-   * - View
+   * - File
      - Content
-     - Corners or modes
-   * - GDS
-     - Final layout, standard cells and SRAM macros merged
-     - one
-   * - LEF
-     - Abstract with outline, pins, M9 supply straps and obstructions; the obstructions of the two
-       databases differ where the ECO rerouted
-     - one
-   * - Liberty
-     - Timing model of the block at its pins
-     - SS (0.63 V, 100 °C), TT and FF
-   * - netlist
-     - Verilog of the final layout, with scan chains and macro instances
-     - one
-   * - SPEF
-     - Parasitics of the final layout, with the database's own extraction rules
-     - one RC set
-   * - SDC
-     - The block's functional constraints, written out resolved, sourcing no file
+     - Mode
+     - Corner
+   * - ``boaster_atc.gds``
+     - final layout, standard cells and SRAM macros merged
+     - both
+     - all
+   * - ``boaster_atc.lef``
+     - abstract with outline, pins, M9 supply straps and obstructions
+     - both
+     - all
+   * - ``boaster_atc.v``
+     - netlist of the final layout, with scan chains and macro instances
+     - both
+     - all
+   * - ``boaster_atc.spef``
+     - parasitics of the final layout, from the database's own extraction rules
+     - both
+     - all
+   * - ``boaster_atc_func.sdc``
+     - constraints of the functional mode
      - func
+     - all
+   * - ``boaster_atc_shift.sdc``
+     - constraints of scan shift
+     - shift
+     - all
+   * - ``boaster_atc_func_SS.lib``
+     - timing model of the block at its pins
+     - func
+     - SS (0.63 V, 100 °C)
+   * - ``boaster_atc_func_TT.lib``
+     - timing model of the block at its pins
+     - func
+     - TT (0.70 V, 25 °C)
+   * - ``boaster_atc_func_FF.lib``
+     - timing model of the block at its pins
+     - func
+     - FF (0.77 V, 0 °C)
+   * - ``boaster_atc_shift_SS.lib``
+     - timing model of the block at its pins
+     - shift
+     - SS
+   * - ``boaster_atc_shift_TT.lib``
+     - timing model of the block at its pins
+     - shift
+     - TT
+   * - ``boaster_atc_shift_FF.lib``
+     - timing model of the block at its pins
+     - shift
+     - FF
 
-Each corner's Liberty model is written in a session of its own, from constraints without a driving
-cell on the clock port. With several corners loaded, the fast model would carry the slow
-clock-to-output and hide hold misses at the top, and a driving cell would be counted into every
-arc. The ECO's SPEF and Liberty come from the raised extraction rules. Arcs through the SRAM macros
-rest on their typical-only views with a 10% derate and are estimates.
+The two abstracts are checked to have the same outline and pins. Their obstructions differ where the
+ECO rerouted. Each SDC is the mode's own constraints as resolved after the clock tree, with every
+port budget tied to a register clock pin, and it sources no file. It has no driving cells, because
+the chip's own drivers replace them.
+
+Each Liberty model is written in a session of its own, with one corner loaded, from the mode's
+constraints and the handed-off SPEF. With several corners loaded, the fast model would carry the
+slow clock-to-output and hide hold misses at the top. A driving cell would be counted into every
+arc, so none is set. The library inside each file is named after the file (for example
+``boaster_atc_shift_FF``), so the six models can be loaded together.
+
+Every clock-to-output arc has an early and a late table, and neither carries a derate, so the top's
+own cell derates apply to them as to any cell. The setup and hold checks at the input pins already
+contain the block's derates. In the shift models ``scan_en``, ``rst_n`` and ``apb_presetn`` are held
+by case analysis and have no checks.
+
+The ECO's SPEF and Liberty come from the raised extraction rules. Arcs through the SRAM macros rest
+on their typical-only views with a 10% derate and are estimates.
 
 
 Sign-off status

@@ -1,5 +1,6 @@
 VIEWS_OUT ?= build/views
 VIEWS_THREADS ?= 2
+VIEWS_MODES := func shift
 VIEWS_CORNERS := SS TT FF
 
 VIEWS_FROZEN_DEF ?= $(flow_results)/6_final.def
@@ -15,8 +16,9 @@ VIEWS_ECO_GDS ?= $(ECO_RESULTS)/eco_final.gds
 VIEWS_ECO_RC ?= $(KIT_UPDATE)/setRC.tcl
 VIEWS_ECO_RULES ?= $(KIT_UPDATE)/rcx_patterns.rules
 
-view_files = boaster_atc.gds boaster_atc.lef boaster_atc.v boaster_atc.spef boaster_atc.sdc \
-  $(VIEWS_CORNERS:%=boaster_atc_%.lib)
+view_files = boaster_atc.gds boaster_atc.lef boaster_atc.v boaster_atc.spef \
+  $(VIEWS_MODES:%=boaster_atc_%.sdc) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=boaster_atc_$(mode)_%.lib))
 
 # A handed-off SDC must stand alone. The project's SDC sources a file of the machine, so any source
 # command or absolute path left in the written copy fails.
@@ -25,22 +27,40 @@ sdc_stands_alone = { test -s $(1) && grep -q "^create_clock" $(1) || { echo "$(1
     echo "$(1) names a file of the machine"; exit 1; \
   fi
 
+# each constraint command read, $(1), must reappear in the written copy, $(2)
+sdc_keeps_commands = test -s $(1) && test -s $(2) || { echo "$(1) or $(2) is missing"; exit 1; }; \
+  for command in $$(grep -oE '^[[:space:]]*(create|set)_[a-z_]+' $(1) | sort -u); do \
+    grep -q "^$$command[[:space:]]" $(2) || { echo "$(2) drops $$command"; exit 1; }; \
+  done
+
+# each timing view names its own library, so that a top can load all of them together
+liberty_names_itself = for lib in $(1)/boaster_atc_*_*.lib; do \
+    grep -q "^library ($$(basename $$lib .lib))" $$lib || { echo "$$lib names another library"; exit 1; }; \
+  done
+
 # hand-off of one database: $(1) name, $(2) DEF, $(3) GDS, $(4) layer RC, $(5) extraction rules
+# The first session writes the SPEF that the later ones read, so func at SS comes first.
 define write_views
 	rm -rf $(VIEWS_OUT)/$(1) $(VIEWS_OUT)/work/$(1)
 	mkdir -p $(VIEWS_OUT)/$(1) $(VIEWS_OUT)/work/$(1)
-	for corner in $(VIEWS_CORNERS); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(2) VIEWS_DIR=$(VIEWS_OUT)/$(1) VIEWS_WORK=$(VIEWS_OUT)/work/$(1) \
-	    VIEWS_CORNER=$$corner VIEWS_RC=$(4) VIEWS_RULES=$(5) VIEWS_THREADS=$(VIEWS_THREADS) \
-	    openroad -exit -no_init flow/views.tcl \
-	    > $(VIEWS_OUT)/work/$(1)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_OUT)/work/$(1)/views_$$corner.log; exit 1; }; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(2) VIEWS_DIR=$(VIEWS_OUT)/$(1) VIEWS_WORK=$(VIEWS_OUT)/work/$(1) \
+	      VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_RC=$(4) VIEWS_RULES=$(5) VIEWS_THREADS=$(VIEWS_THREADS) \
+	      $(PNR_EXE) -exit -no_init flow/views.tcl \
+	      > $(VIEWS_OUT)/work/$(1)/views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(VIEWS_OUT)/work/$(1)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	cp $(3) $(VIEWS_OUT)/$(1)/boaster_atc.gds
 	for file in $(view_files); do \
 	  test -s $(VIEWS_OUT)/$(1)/$$file || { echo "$(VIEWS_OUT)/$(1)/$$file was not written"; exit 1; }; \
 	done
-	$(call sdc_stands_alone,$(VIEWS_OUT)/$(1)/boaster_atc.sdc)
+	$(call liberty_names_itself,$(VIEWS_OUT)/$(1))
+	for mode in $(VIEWS_MODES); do \
+	  $(call sdc_stands_alone,$(VIEWS_OUT)/$(1)/boaster_atc_$$mode.sdc); \
+	  $(call sdc_keeps_commands,$(VIEWS_OUT)/work/$(1)/constraints_$${mode}_SS.sdc,$(VIEWS_OUT)/$(1)/boaster_atc_$$mode.sdc); \
+	done
 endef
 
 .PHONY: views views-frozen views-eco views-check-bad
@@ -55,15 +75,26 @@ views-frozen: $(VIEWS_FROZEN_GDS) $(VIEWS_FROZEN_DEF) flow/views.tcl
 views-eco: $(VIEWS_ECO_GDS) $(VIEWS_ECO_DEF) $(KIT_UPDATE)/banned_cells.txt flow/views.tcl
 	$(call write_views,eco,$(VIEWS_ECO_DEF),$(VIEWS_ECO_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES))
 
-# a copy of the frozen abstract with one pin moved, and the SDC as read, must both be refused
+# Bad inputs, each of which must be refused: a copy of the frozen abstract with one pin moved, the
+# constraints of each mode as read, a written SDC less its derates, and a slow view under a fast name.
 views-check-bad:
-	mkdir -p $(VIEWS_OUT)/bad
+	rm -rf $(VIEWS_OUT)/bad
+	mkdir -p $(VIEWS_OUT)/bad/liberty
 	tclsh tests/cases/abstract_pin_moved.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/bad/pin_moved.lef \
 	  > $(VIEWS_OUT)/bad/pin_moved.txt
 	cat $(VIEWS_OUT)/bad/pin_moved.txt
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/bad/pin_moved.lef \
 	  > $(VIEWS_OUT)/bad/compare.log; test $$? -ne 0
 	grep -F "FAIL pin $$(cut -d' ' -f2 $(VIEWS_OUT)/bad/pin_moved.txt) differs" $(VIEWS_OUT)/bad/compare.log
-	( $(call sdc_stands_alone,$(VIEWS_OUT)/work/frozen/constraints_SS.sdc) ) > $(VIEWS_OUT)/bad/sdc.log 2>&1; \
-	  test $$? -ne 0
-	grep "names a file of the machine" $(VIEWS_OUT)/bad/sdc.log
+	for mode in $(VIEWS_MODES); do \
+	  ( $(call sdc_stands_alone,$(VIEWS_OUT)/work/frozen/constraints_$${mode}_SS.sdc) ) > $(VIEWS_OUT)/bad/sdc_$$mode.log 2>&1; \
+	  test $$? -ne 0 || exit 1; \
+	  grep "names a file of the machine" $(VIEWS_OUT)/bad/sdc_$$mode.log || exit 1; \
+	done
+	grep -v "^set_timing_derate" $(VIEWS_OUT)/frozen/boaster_atc_func.sdc > $(VIEWS_OUT)/bad/no_derate.sdc
+	( $(call sdc_keeps_commands,$(VIEWS_OUT)/work/frozen/constraints_func_SS.sdc,$(VIEWS_OUT)/bad/no_derate.sdc) ) \
+	  > $(VIEWS_OUT)/bad/commands.log 2>&1; test $$? -ne 0
+	grep "drops set_timing_derate" $(VIEWS_OUT)/bad/commands.log
+	cp $(VIEWS_OUT)/frozen/boaster_atc_func_SS.lib $(VIEWS_OUT)/bad/liberty/boaster_atc_func_FF.lib
+	( $(call liberty_names_itself,$(VIEWS_OUT)/bad/liberty) ) > $(VIEWS_OUT)/bad/liberty.log 2>&1; test $$? -ne 0
+	grep "names another library" $(VIEWS_OUT)/bad/liberty.log

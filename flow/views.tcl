@@ -1,11 +1,15 @@
-# one corner a session, so that each timing view carries its own corner's delays
+# one mode and one corner a session, so that each timing view carries its own corner's delays
 set platform $::env(PLATFORM_DIR)
 set def $::env(LAYOUT_DEF)
 set out $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set layer_rc $::env(VIEWS_RC)
 set rules $::env(VIEWS_RULES)
+if {$mode ni {func shift}} {
+  error "VIEWS_MODE is $mode, not func or shift"
+}
 if {$corner ni {SS TT FF}} {
   error "VIEWS_CORNER is $corner, not SS, TT or FF"
 }
@@ -32,27 +36,36 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_def $def
 
 # parasitics
+# The first session extracts and writes the SPEF, and every session times from that file. The
+# extraction alone does not reach the timer, so a timing view written without read_spef lacks every
+# wire delay.
 source $layer_rc
-extract_parasitics -ext_model_file $rules
+set first [expr {$mode eq "func" && $corner eq "SS"}]
+if {$first} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $out/boaster_atc.spef
+}
+read_spef $out/boaster_atc.spef
 
-# The block's constraints as resolved after the clock tree, less the driving cells, which the chip's own
-# drivers replace and which the timing view would otherwise count into every arc. They are read after
-# extraction, so that the port budgets are referred to the extracted clock arrivals.
+# The mode's constraints as resolved after the clock tree, less the driving cells, which the chip's
+# own drivers replace and which the timing view would otherwise count into every arc. They are read
+# after the parasitics, so that the port budgets are referred to the extracted clock arrivals.
 set ::clock_tree_built 1
-set in [open constraints/boaster_atc_func.sdc]
+set in [open constraints/boaster_atc_$mode.sdc]
 set constraints [regsub -all -line {^set_driving_cell .*$} [read $in] {}]
 close $in
-set copy [open $work/constraints_$corner.sdc w]
+set copy [open $work/constraints_${mode}_$corner.sdc w]
 puts $copy $constraints
 close $copy
-read_sdc $work/constraints_$corner.sdc
+read_sdc $work/constraints_${mode}_$corner.sdc
 
-write_timing_model -library_name boaster_atc_$corner $out/boaster_atc_$corner.lib
+write_timing_model -library_name boaster_atc_${mode}_$corner $out/boaster_atc_${mode}_$corner.lib
 
-# views that do not depend on the corner, since the kit has one set of extraction rules
+# views that do not depend on the corner
 if {$corner eq "SS"} {
-  write_spef $out/boaster_atc.spef
+  write_sdc -no_timestamp $out/boaster_atc_$mode.sdc
+}
+if {$first} {
   write_abstract_lef $out/boaster_atc.lef
   write_verilog -remove_cells {TAPCELL*} $out/boaster_atc.v
-  write_sdc -no_timestamp $out/boaster_atc.sdc
 }
