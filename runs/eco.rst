@@ -61,9 +61,8 @@ the sign-off).
 The incremental global route starts from the routes already in the database, which it reads as
 626 tracks over the adjusted capacity (GRT-1276), where the frozen flow's own global route ended at
 10. After the edits it reports 193 tracks on 184 edges, and after repair 89 on 89, each with free
-tracks, and detailed routing then finishes with no violation. The starting figure was not analysed beyond the message, so it is
-not known how much of it is the reserve that the detailed router uses and the global router does not
-count.
+tracks, and detailed routing then finishes with no violation. The starting figure is broken down
+under *Overflow at the start of the incremental route* below.
 
 Sign-off
 --------
@@ -96,5 +95,109 @@ signal wire length (sign-off)               629,000 um           629,318 um
 =========================================== ==================== ====================
 
 Setup loses 20.8 ps, more than the 5.8 ps that ``make eco-measure`` gave for the raised capacitance
-alone on the frozen layout; the rest was not broken down.
+alone on the frozen layout. The loss is broken down under *Setup lost in the ECO* below.
+
+Overflow at the start of the incremental route
+----------------------------------------------
+
+The global-route stage was run again on a copy of run 26's ``2_replace.odb``, with the usage and
+capacity of every gcell and layer dumped from the database before and after the incremental route
+starts. The database holds the congestion of the frozen flow's last global route, and it reads exactly
+10 tracks over, the figure of run 24. The 626 tracks lie on 597 gcells of every signal layer, most of
+them (70%) on M5 to M7, in gcell columns under the M9 straps near the park SRAM (M5 at x 130 to
+136 um, M7 at x 141 um), at x 93 um and along the west edge:
+
+===== ================ ================================
+Layer Tracks over      Worst gcell columns (tracks)
+===== ================ ================================
+M2    43 on 43 gcells  spread, one track each
+M3    41 on 40         spread
+M4    105 on 104       spread
+M5    158 on 150       x 135.7 um (29), x 5.1 um (26)
+M6    179 on 160       x 127.7 um (7)
+M7    100 on 100       x 93.5 um (28), x 4.6 um (16)
+===== ================ ================================
+
+The same start on the frozen final database and on the prepare stage's database reads no overflow at
+all, so the 626 tracks come from the replace stage. When it removes the 1,886 hold buffers, the router
+destroys the wires of the 1,636 nets that they joined and says so in the replace log (the router's
+messages are kept with the tools' log excerpts). These nets start the incremental route from their
+global routes, which lie higher than their wires did (the guides of the frozen layout hold 116 mm of
+M6 and 72 mm of M7, against 93 mm and 44 mm of detailed wire). Against the prepare stage, usage rises
+by 1,144 tracks on M6 and 995 on M7 and falls on M2 to M5. Of the 597 gcells over capacity, 457 had no
+free track and 104 had one before the replace stage, and each gains 1 to 3 tracks. The 626 tracks are
+therefore real demand of the nets that the ECO changed, laid over edges that the frozen wires already
+fill to the adjusted capacity. They are not the reserve, because with every layer adjustment at 0 the
+start still reads 507 tracks, and they are not pin access, because most of them lie on M5 to M7, far
+above the pins. The incremental route then reroutes the changed nets, and 193 tracks are left.
+
+Setup lost in the ECO
+---------------------
+
+The sign-off's worst setup endpoint at SS changes. The SRAM and tracker paths that set run 24's slack
+lose 6 to 8 ps each, the raised capacitance and little else, while the clock-gate enable behind the
+``xlt_ready`` port, fifth in run 24, loses 34.3 ps and becomes the worst:
+
+======================================================================= ========= ========
+Path (func mode, SS, sign-off)                                          Run 24    Run 26
+======================================================================= ========= ========
+``xlt_ready`` to the enable of ``u_xlt_slice.g_skid.u_skid_gate.u_icg`` +102.6 ps +68.3 ps
+``g_way[1].u_tag`` SRAM to ``u_lookup.l3_way[1]``                       +89.1 ps  +81.5 ps
+``g_way[2].u_data`` SRAM to ``u_lookup.l3_hit_x``                       +93.5 ps  +85.2 ps
+``u_tracker.g_entry[42].state[1]`` to ``u_tracker.fill_entry[0]``       +96.2 ps  +89.9 ps
+======================================================================= ========= ========
+
+On the clock-gate path the frozen layout held two BUFx2 hold buffers between the port and its input
+buffer, shared by the three loads of the port. The replace stage removed them and resized the input
+buffer from BUFx2 to BUFx4, and hold repair then put two BUFx4 behind the input buffer, on the branch
+to the clock gate alone::
+
+  run 24  ^ xlt_ready  hold11145 BUFx2 27.0  hold11146 BUFx2 24.5  input861 BUFx2 53.6
+          v NOR2x1 38.5  v OA211x2 72.5  ENA 1.1233 ns, setup time 54.5 ps
+  run 26  v xlt_ready  input861 BUFx4 55.9  hold12427 BUFx4 55.9  hold13155 BUFx4 41.7
+          ^ NOR2x1 23.6  ^ OA211x2 59.4  ENA 1.1463 ns, setup time 67.0 ps
+
+The two hold buffers now cost 97.6 ps where the old pair cost 51.5 ps (the first figure includes the
+input buffer's wire). The gate logic runs 28 ps faster on the other edge, so the data arrive 20.3 ps
+later after the port. The falling edge at the port now ends as a rising enable, whose setup time at
+the ICGx1 is 12.5 ps longer. The port's input delay starts 2.7 ps later, because the budget counts from
+the mean clock arrival, and the capture clock comes 1.2 ps later. That is 2.7 + 20.3 + 12.5 - 1.2 =
+34.3 ps. No derate applies, and the gate logic and the capture clock are the frozen cells. Hold
+repair adds buffers only at endpoints that miss the 5 ps hold margin, so the enable missed it at global
+route once the frozen pair was gone. The shift mode's worst path (``u_apb_slave.request_addr[8]`` to
+``response_rdata[1]``, +320.8 to +303.4 ps) keeps the same eleven cells, and every stage is 1 to 4 ps
+slower, which is the raised capacitance alone.
+
+The ECO's own check (the router's extraction with the raised rules) was also run on the frozen final
+database. It gives the same picture: the clock-gate enable falls from +96.7 to +66.6 ps, and the
+check's worst endpoint, ``u_treq_slice.out_data[68]`` at +58.9 ps, was +67.5 ps on the frozen layout.
+That endpoint's 8.6 ps were not broken down. Under this measure the ECO loses 4.5 ps in all (+63.4
+to +58.9 ps) where the sign-off shows 20.8 ps, because the frozen layout's worst endpoint is another
+one there.
+
+Setup margin of hold repair
+---------------------------
+
+The hold buffers are placed by hold repair with a setup margin of 0 at global route, where setup
+reads about 40 ps below the extracted figure. A setup margin of 30 ps on both hold repair calls of
+the repair stage was tried on a copy of run 24's database, with the other stages as ``make eco`` runs
+them:
+
+================================= ================== ==================
+Check stage (raised rules)        Margin 0 (run 26)  Margin 30 ps
+================================= ================== ==================
+cells added by repair             1,244              1,244
+setup, SS, func                   +58.9 ps           +58.9 ps
+setup, SS, shift                  +291.7 ps          +291.7 ps
+hold, FF                          +6.2 ps            +6.2 ps
+================================= ================== ==================
+
+The repair added the same cells, so the margin never held a buffer back. Either every path that got
+a hold buffer kept more than 30 ps of setup at global route, or hold repair does not weigh the margin
+against a hold miss; which of the two was not checked. The loss comes from the cells that the kit
+update leaves for hold. With HB1xp67 to HB4xp67, BUFx2 and BUFx3 out, BUFx4 is the smallest buffer,
+and it buys hold at a higher price in setup. In the check's reports a falling BUFx2 hold buffer with
+0.6 fF of load gives 12.5 ps at FF, and it gave 27.6 ps (rising) at SS, while a falling BUFx4 with the
+same load gives 16.2 ps at FF and 50.6 ps at SS. No scripted cause was found, and the scripts are left
+as they were, since the margin changed nothing.
 
