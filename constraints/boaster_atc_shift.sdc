@@ -11,6 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# clock tree edges
+# The sign-off holds register clock pins to 60 ps at the typical corner. Here the same figure holds
+# every pin of both trees at every corner, so the tree is built to it where its edges are slowest.
+set_max_transition -clock_path 60 [all_clocks]
+
 # shift mode: scan enable high, both resets held inactive
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_n apb_presetn}]

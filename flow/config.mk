@@ -82,11 +82,19 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_finish.tcl
 export CLOCK_REPORT_TCL = $(FLOW_SCRIPTS)/report_clocks.tcl
 export SCAN_ORDER_TCL = $(FLOW_SCRIPTS)/scan_order.tcl
 export BANK_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_SL
+# Aims for the gate sizes and the nets between tree cells, on placement estimates at the slow corner.
+# They sit well under the 60 ps limit, which the extracted tree must meet after the kit update too.
+export CLOCK_GATE_SLEW = 30
+export CLOCK_NET_SLEW = 35
+# The tracker's gated branches spread over 110 by 80 um, and a single root buffer behind each gate
+# drove them at up to 83 ps. No wire of the tree may run further than this between two of its cells.
+export CLOCK_BUFFER_DISTANCE = 55
 export CLOCK_SDC_FILE = $(PROJECT_HOME)/constraints/boaster_atc_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
   -root_buf BUFx16f_ASAP7_75t_SL -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 $(CTS_TOOL_ARGS)
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -distance_between_buffers $(CLOCK_BUFFER_DISTANCE) $(CTS_TOOL_ARGS)
 # the flow's hold slack read 2.4 ps above the sign-off's at the fast corner, so the margin over the
 # hold uncertainty is twice that; the SRAM inputs get more at global route (flow/route_prepare.tcl)
 export HOLD_SLACK_MARGIN = 5
