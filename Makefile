@@ -6,6 +6,7 @@ include flow/flow.mk
 include eco/eco.mk
 include flow/views.mk
 include eco/checks.mk
+include scripts/clock_slew.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml
 SIGNOFF_ECO_CONFIG := signoff/boaster_atc_eco.toml
@@ -52,7 +53,7 @@ signoff: layout eco views
 # targets of the specification that the sign-off command does not measure
 own-checks:
 	status=0; \
-	for target in scan-sim four-state check-floorplan slvt-final model; do \
+	for target in scan-sim four-state check-floorplan slvt-final clock-slew clock-slew-raised clock-slew-bad model; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -63,7 +64,7 @@ slvt-final:
 # the ECO's own targets, each with its failing input, and the frozen checks on the ECO layout
 eco-checks:
 	status=0; \
-	for target in eco-banned eco-banned-bad eco-placement eco-placement-bad eco-own-checks; do \
+	for target in eco-banned eco-banned-bad eco-placement eco-placement-bad eco-own-checks clock-slew-eco; do \
 	  $(MAKE) --no-print-directory $$target || { echo "eco check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
