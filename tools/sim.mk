@@ -53,6 +53,7 @@ four-state-netlist-bad:
 	mkdir -p $(FOUR_STATE_OUT)/netlist_bad
 	$(MAKE) --no-print-directory $(FOUR_STATE_CELLS)
 	tclsh $(FOUR_STATE_NETLIST_CASE) $(FOUR_STATE_NETLIST) $(FOUR_STATE_OUT)/netlist_bad/netlist.v
+	sed -i -E 's/\bICGx[0-9]+_ASAP7_75t_(R|L|SL)\b/ICGx1_ASAP7_75t_R/g' $(FOUR_STATE_OUT)/netlist_bad/netlist.v
 	$(POPPY_SIM) $(FOUR_STATE_OUT)/netlist_bad/netlist.v $(FOUR_STATE_CELLS) $(bench_files) +test=workload \
 	  +period_ns=1.176 > $(FOUR_STATE_OUT)/netlist_bad/workload.log 2>&1; \
 	  test $$? -ne 0 || ! grep -q "BENCH PASS" $(FOUR_STATE_OUT)/netlist_bad/workload.log
