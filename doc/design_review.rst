@@ -5,8 +5,9 @@ Boaster-ATC Design Review
 The plan was reviewed by working concrete cases through it step by step, against the requirements
 and the sign-off limits. Each failing case below was fixed in the plan, or is kept with the reason
 for no change. Cases R1 to R12 were found in the plan as first written, S1 to S6 in the plan
-after those fixes, and E1 to E6 in the plan of the kit-update ECO, after the frozen design's first
-sign-off. A bench run is named by its plusargs, a protocol model by its name in
+after those fixes, E1 to E6 in the plan of the kit-update ECO, after the frozen design's first
+sign-off, and P1 to P8 in the plan for the releases after 1.0 (the clock tree at the slow corner
+and the 900 MHz speed grade). A bench run is named by its plusargs, a protocol model by its name in
 *Boaster-ATC Protocol Models*, and a synthesis or layout result by its record in runs/.
 
 .. list-table::
@@ -213,3 +214,57 @@ sign-off. A bench run is named by its plusargs, a protocol model by its name in
      - minor
      - Outline and pins must be equal. Obstructions may differ.
      - ``make views``, which compares the two abstracts, and ``make views-check-bad``
+   * - P1
+     - The frozen tree is built to 60 ps at SS with the kit's RC. A leaf input at 58 ps whose load
+       is mostly M4 and M5 wire rises to about 61.5 ps under the kit update's 10% more capacitance,
+       and the ECO cannot mend it, because it keeps the tree. The ``clk`` port drove the tree's
+       root across half the die (53.8 ps at SS on 11.3 fF).
+     - serious
+     - The tree is built to the limit with room for the raise, and the frozen layout is measured
+       once with the raised rules before the ECO. A buffer beside the ``clk`` pin drives the root.
+       Every tree cell is one that the kit update allows.
+     - ``make clock-slew`` on both final layouts at every corner and mode, the frozen layout under
+       the raised rules, the clock tree record in runs/
+   * - P2
+     - The first plan of the speed grade scaled the endpoint delays with the period. They are a
+       wire across the die at the slow corner, which does not shrink with the clock, and at 1 GHz
+       ``xlt_ready`` to the slice's clock-gate enable would miss by 73 ps with the delays kept.
+     - serious
+     - Port delays keep their picoseconds, and the grade is 900 MHz.
+     - The grade's sign-off and its run records (not yet built)
+   * - P3
+     - The flow bars every ICG from repair and from the tree builder, so a gate cannot be sized
+       there.
+     - minor
+     - Each gate is swapped in the layout for the smallest drive that meets the aim at its output
+       (*Boaster-ATC Specification*, section Clock tree).
+     - The clock tree record in runs/ (gate drives before and after)
+   * - P4
+     - Figures scaled for the grade were rounded in the block's favour.
+     - minor
+     - Only the SRAM power scales, rounded up.
+     - The grade's locked limits
+   * - P5
+     - The slack that the grade needs was overstated against the sign-off figures.
+     - minor
+     - It is stated from the ECO's sign-off slack.
+     - The grade's placement and sign-off records (not yet built)
+   * - P6
+     - Sizing the grade's die from its own netlist at 56% would change the outline, and a fixed
+       outline fails a check that requires 56%.
+     - minor
+     - The grade keeps the 850 MHz die, core, macros and pins, and reports its starting
+       utilization.
+     - The grade's floorplan check and outline goal (not yet built)
+   * - P7
+     - A new implementation on the updated kit may add BUFx3, which the other reading of the
+       buffer clause bans.
+     - minor
+     - The grade uses no cell of either reading.
+     - The banned-instance count on the grade, BUFx3 included (not yet built)
+   * - P8
+     - Placed timing with ideal clocks overstates the SRAM-to-L3 path by about 36 ps and the
+       ``fill_entry`` path by about 23 ps against the built tree.
+     - minor
+     - Ideas are judged at placement and confirmed at global route after the tree.
+     - The grade's run records (not yet built)

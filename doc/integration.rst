@@ -83,6 +83,12 @@ the APB crossing has no reset and clears only once the APB request is low. The m
 given in *Boaster-ATC Specification*, section Resets. After ``rst_n`` the block clears its tag
 banks, and no engine or endpoint port is ready until 259 ``clk`` cycles after ``rst_n`` rises.
 
+The ``clk`` pin drives a single buffer beside it, so the top sees a pin load of about 3 fF, and the
+tree's mean latency to the registers is about 277 ps at SS. Both SDCs limit every clock path to 60 ps
+(``set_max_transition -clock_path``), and the block meets it at every pin of its trees at every
+corner. The slew at the ``clk`` pin itself comes from the top's driver, which the SDCs model as a
+BUFx4.
+
 The eight scan chains are stitched by location in the layout, so ``scan_out`` is tied low in the
 RTL and connected only in the layout's netlist. Chains 0 to 6 hold the ``clk`` flops, and chain 7
 (``scan_in[7]`` to ``scan_out[7]``) holds the ``apb_pclk`` flops. The scan flops have only an
@@ -141,9 +147,10 @@ connects its grid to them. An M8 and M9 ring runs in the 4.32 um margin around t
 inside the block is used only over the SRAMs. Signals inside the block use M2 to M7.
 
 The block's own static IR drop is limited to 3% per rail, measured from its straps with 3 mW for
-each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128``. The frozen layout takes 2.05% (run 24)
-and the ECO 2.07% (run 26), each fed along all its M9 straps, so the chip's grid up to the straps has the rest of
-a 3% budget, about 1 point, and the two levels together have to stay within the chip's own budget.
+each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128``. The frozen layout takes 2.47% (run 31)
+and the ECO 2.54% (run 32), each fed along all its M9 straps, so the chip's grid up to the straps has
+the rest of a 3% budget, about half a point, and the two levels together have to stay within the
+chip's own budget.
 The largest drop lies in the rows above the park SRAM, where the rails are fed along M1 and M2 from
 the stacks on either side. The SRAM timing, power and drop rest on the kit's typical-only SRAM views
 and are estimates.
@@ -160,24 +167,30 @@ tree, and the same logic function, proved equal to the frozen synthesized netlis
    :widths: 16 42 42
 
    * - Figure
-     - Frozen (run 24)
-     - ECO (run 26)
+     - Frozen (run 31)
+     - ECO (run 32)
    * - purpose
      - the block built with the kit as installed, for a top that closes before the kit update
      - the block under the updated kit, for the chip's tape-out
    * - cells
-     - 58,709 placed cells, 3,148 of them BUFx2, which the update bans
-     - 58,067 placed cells, none banned; 1,886 banned hold buffers removed, 1,262 banned
-       buffers resized to BUFx4, 1,244 cells added (1,243 BUFx4 and one tie cell)
+     - 59,718 placed cells, 3,614 of them BUFx2, which the update bans
+     - 59,032 placed cells, none banned; 2,123 banned hold buffers removed, 1,491 banned
+       buffers resized to BUFx4, 1,437 cells added (1,432 BUFx4, 3 BUFx6f and 2 BUFx4f)
    * - extraction
      - the kit's rules
      - the kit's rules with M2 to M5 capacitance raised by 10%
    * - setup slack at SS
-     - +89.1 ps
-     - +68.3 ps (raised rules)
+     - +138.3 ps
+     - +120.9 ps (raised rules)
    * - hold slack at FF
-     - +5.6 ps
-     - +6.0 ps (raised rules)
+     - +6.0 ps
+     - +6.05 ps (raised rules)
+   * - clock latency at SS, mean at the registers
+     - 276.7 ps
+     - 278.5 ps
+   * - worst clock-path slew, any corner and mode
+     - 48.1 ps at SS
+     - 48.7 ps at SS (raised rules)
 
 The top should integrate the ECO views. The frozen views stay valid only with the kit as installed.
 

@@ -436,7 +436,8 @@ hold check.
 
 Clock gates are instances of ``atc_clock_gate``, a wrapper around ``ICGx1_ASAP7_75t_R`` with its
 test enable ``SE`` tied to ``scan_en``. They gate the tracker entries, the park bookkeeping, the
-pipeline registers, the buffers and stream slices, and the register bank.
+pipeline registers, the buffers and stream slices, and the register bank. The layout sizes each
+gate for its load (section Clock tree).
 
 
 Resets
@@ -721,8 +722,8 @@ own. The frozen netlist and its outline:
 The core's height h follows from the die's aspect a = 1.4 and the margin m: the die is
 (w + 2m) by (h + 2m) with w h = 28,289 um² and w + 2m = a (h + 2m), so
 a h² + 2 m (a - 1) h - 28,289 = 0. The result is rounded to whole rows (0.270 um) and sites (0.054 um).
-After the scan swap, the clock tree, hold repair and routing, the standard cells take 10,426 um² and
-the utilization is 62.0%, while the outline stays as derived here.
+After the scan swap, the clock tree, hold repair and routing, the standard cells take 9,961 um² and
+the utilization is 60.3% (run 31), while the outline stays as derived here.
 
 Floorplan
 =========
@@ -814,6 +815,56 @@ lie between 60% and 95% of the north edge, above the register bank.
      - 49.0%
    * - peak of the 10 um density map, just east of the park SRAM's pins
      - about 80%
+
+
+Clock tree
+==========
+
+The ``clk`` port drives a BUFx16f on the row site nearest the pin, and that buffer drives the root
+of the tree near the middle of the core. The tree builder groups the registers under leaf buffers
+of at most 24 sinks within 40 um, keeps every wire between two cells of the tree under 55 um, and
+balances the branches behind the clock gates against the free ones. It builds with BUFx4, BUFx8,
+BUFx12f and BUFx16f in SLVT, which the kit update allows. The nine SRAM clock pins are held off the
+net while the tree is built, and each then gets its own buffer, as given under Floorplan. The
+``apb_pclk`` tree has a root buffer and six leaves.
+
+The 55 um bound is set by the tracker's gated branches. The key registers of one tracker entry spread
+over about 110 by 80 um, and without the bound a single BUFx16f behind each gate drove nine leaf
+buffers across that area at up to 83 ps at SS. The bound adds one or two levels and about 40 ps of
+latency.
+
+Two passes follow the tree builder, on placement estimates at the slow corner:
+
+- Each clock gate is swapped for the smallest of ICGx1 to ICGx5 of its Vt whose output slew is at
+  most 30 ps. The flow bars every ICG from repair and from the tree builder, so the size comes from
+  this swap in the layout. The RTL keeps ``ICGx1`` in ``atc_clock_gate``, because the load that
+  sets the size is known only once the tree stands.
+- Each net between two cells of the tree whose slowest pin is over 35 ps gets the next larger
+  buffer as its driver, from the leaves up to the root. Nets that drive registers keep the tree
+  builder's sizes, which aim at 50 ps at the register pins.
+
+Both modes' SDC limit every clock path to 60 ps (``set_max_transition -clock_path``). The sign-off
+holds register clock pins to 60 ps at the typical corner. The limit takes that figure to every corner
+and to every pin of the trees, gate and buffer inputs included, and the tree is built to it at SS,
+where its edges are slowest. The aims of the two passes leave room for three effects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Effect on a tree pin at SS
+     - Size
+   * - extraction against the placement estimate, longest nets
+     - up to 10 ps either way
+   * - via resistance, which the sign-off's extraction adds to the flow's
+     - about 4 ps on the slowest pin
+   * - kit update, M2 to M5 capacitance raised by 10%, with the tree kept by the ECO
+     - at most 10% of the wire's share of the edge
+
+The slew at every pin of every tree is measured on each final layout by ``make clock-slew``, at SS,
+TT and FF in both modes, with the layout extracted by the database's own rules (``clock-slew-eco``
+for the ECO, with the raised rules). The frozen layout is also measured once with the raised rules
+before the ECO is run, because the ECO cannot change a tree cell.
 
 
 Power and routing
@@ -944,8 +995,8 @@ bans 35 cells in each Vt. The buffer family is every cell whose function is its 
 lowest drives are the HB delay cells (drive 0.67) and BUFx2. A reading that counts only the cells
 named BUF would ban BUFx2 and BUFx3 instead. That reading is not used, because the classification is
 by function and the HB cells are buffers in the kit's Liberty. The ECO nevertheless adds and resizes
-to no BUFx3, so that what it adds meets both readings. The frozen layout's own BUFx3 instances (803 in
-run 24) stay and are reported.
+to no BUFx3, so that what it adds meets both readings. The frozen layout's own BUFx3 instances (574 in
+run 31) stay and are reported.
 
 ECO stages
 ----------

@@ -180,11 +180,11 @@ repair round also reads.
 Frozen layout
 -------------
 
-Measured on the routed layout of run 24 (58,718 cells without taps and fill). The synthesized netlist
-holds 2 BUFx2, from synthesis's own buffering. The layout holds 3,148 BUFx2 instances (3,104 RVT, 33
-LVT, 11 SLVT): 1,886 hold buffers, 595 input and 480 output buffers, 173 from rebuffering and 14 from
-slew repair. It also holds 803 BUFx3, which are banned only under the reading of the buffer clause that
-is not used. ``make eco-measure`` on the same layout gives:
+Measured on the routed layout of run 31 (59,718 placed cells). The synthesized netlist holds 2
+BUFx2, from synthesis's own buffering. The layout holds 3,614 BUFx2 instances (3,419 RVT, 131 LVT, 64
+SLVT): 2,123 hold buffers, 578 input and 488 output buffers, 340 from rebuffering and 85 from slew
+repair. It also holds 574 BUFx3, which are banned only under the reading of the buffer clause that is
+not used. ``make eco-measure`` on the same layout gives:
 
 .. list-table::
    :header-rows: 1
@@ -195,20 +195,22 @@ is not used. ``make eco-measure`` on the same layout gives:
      - Hold WNS at FF (ps)
      - Hold TNS at FF (ps)
    * - kit
-     - 86.3
+     - 96.8
      - 0
-     - 5.6
+     - 5.2
      - 0
    * - raised
-     - 80.5
+     - 86.2
      - 0
-     - 5.9
+     - 6.1
      - 0
 
-The raised RC costs 5.8 ps of setup slack and leaves hold where it was, so the ECO is set by the
+The raised RC costs 10.6 ps of setup slack and leaves hold where it was, so the ECO is set by the
 banned cells rather than by timing. The SRAM views are typical only, so slack on SRAM paths is an
-estimate. On run 4's layout, with 8,744 BUFx2 of which 7,314 were hold buffers, the same measure gave
-77.3 and 71.9 ps of setup under the two RCs.
+estimate. This measure reads the constraints before the parasitics, so its port budgets differ from
+the sign-off's and its worst endpoint is another one. On run 24's layout (3,148 BUFx2, 1,886 of them
+hold buffers) it gave 86.3 and 80.5 ps, and on run 4's (8,744 BUFx2, 7,314 hold buffers) 77.3 and
+71.9 ps.
 
 The kit update needs no RTL or test change, so ``eco/`` holds no patch; its scripts work on the
 database alone.

@@ -45,14 +45,18 @@ eco-placement-bad: $(banned_cells) $(ECO_FROZEN_DEF)
 # The frozen design's own checks on the eco layout, each in its own folder. The floorplan check bounds
 # the utilization of the placed layout, so it reads a copy of the eco layout without fill and decaps.
 # The four-state runs take the eco netlist with the cells that the scan run reads from Liberty. The
+# bench models the clock gate as ICGx1 only, while the layout sizes each gate for its load, so the run
+# reads a copy of the netlist with every gate named ICGx1; the drives share one function. The
 # floorplan check covers the pin sides and routing layers too.
 eco-own-checks: $(ECO_RESULTS)/eco_final.v $(ECO_RESULTS)/eco_final.def
 	mkdir -p $(ECO_CHECKS)/floorplan
 	status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/eco_final.v SCAN_OUT=$(ECO_CHECKS)/scan \
 	  NUM_CORES=$(ECO_CHECK_THREADS) || { echo "eco own check scan-sim failed"; status=1; }; \
+	sed -E 's/\bICGx[0-9]+_ASAP7_75t_(R|L|SL)\b/ICGx1_ASAP7_75t_R/g' $(ECO_RESULTS)/eco_final.v \
+	  > $(ECO_CHECKS)/four_state_netlist.v; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(ECO_CHECKS)/four_state NUM_CORES=$(ECO_CHECK_THREADS) \
-	  FOUR_STATE_SOURCES="$(ECO_RESULTS)/eco_final.v $(ECO_CHECKS)/scan/cells.v" \
+	  FOUR_STATE_SOURCES="$(ECO_CHECKS)/four_state_netlist.v $(ECO_CHECKS)/scan/cells.v" \
 	  || { echo "eco own check four-state failed"; status=1; }; \
 	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
 	                 else if (inside && $$1 == "-" && $$3 ~ /^(FILLER|DECAP)/) fill++; next } \

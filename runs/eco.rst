@@ -201,3 +201,46 @@ and it buys hold at a higher price in setup. In the check's reports a falling BU
 same load gives 16.2 ps at FF and 50.6 ps at SS. No scripted cause was found, and the scripts are left
 as they were, since the margin changed nothing.
 
+
+ECO of run 31 (run 32)
+----------------------
+
+Run 32 is ``make eco`` on the frozen database of run 31, whose clock tree was rebuilt (*Clock tree at
+the slow corner*). The scripts are unchanged.
+
+::
+
+  1_prepare: banned instances: 3614 (BUFx2: 3419 R, 131 L, 64 SL)
+             BUFx3 instances, kept as they are: 574
+             clock tree cells locked: 2010, instances marked FIRM: 57698
+  2_replace: hold buffers removed: 2123, cells resized: 1491
+             frozen logic cells moved: 367 of 56104, 0.65%
+  check:     extracted slow setup 117.3 ps, fast hold 6.1 ps, check: pass
+  eco:       cells added: 1437 (1,432 BUFx4, 3 BUFx6f, 2 BUFx4f), banned instances left: 0
+
+The incremental global route reads 802 tracks over capacity from the database, 711 after the edits and
+952 after repair, all on edges with free tracks, and detailed routing ends with no violation. The
+start is higher than run 26's 626 for the reason given above: the replace stage removes 2,123 hold
+buffers, and the 1,732 nets that they joined start again from their global routes, over a frozen
+layout whose tree takes more of M5 to M7 than run 24's did. The figures after the edits and after
+repair were not broken down further.
+
+The whole sign-off of run 32 passed every check but ``record``, which compared with run 26's figures,
+and the clock-path measurement read 48.7 ps at SS under the raised rules. Setup falls from +138.3 ps
+(run 31) to +120.9 ps, 17.4 ps, where ``make eco-measure`` gives 10.6 ps for the raised capacitance
+alone (96.8 to 86.2 ps). The worst endpoint is again a port to a stream slice's clock-gate enable,
+``ep_treq_ready`` to ``u_treq_slice.g_skid.u_skid_gate.u_icg`` at +120.9 ps, with a BUFx4 hold buffer
+behind the input buffer (41.3 ps at SS) and a rising enable at the gate (67.8 ps of setup time). The
+paths inside the block lose 4 to 12 ps:
+
+======================================================================= ========= ========
+Path (func mode, SS, sign-off)                                          Run 31    Run 32
+======================================================================= ========= ========
+``ep_treq_ready`` to the enable of ``u_treq_slice.g_skid.u_skid_gate``  not among  +120.9 ps
+                                                                        the worst
+``ep_inv_valid`` to the enable of ``u_inv_slice.u_out_gate.u_icg``      +154.3 ps +128.7 ps
+``g_counter[6].count[0]`` to ``count[31]``                              +138.3 ps +134.0 ps
+``u_tracker.fill_valid`` to ``u_lookup.l2_park_parity``                 +147.9 ps +136.4 ps
+======================================================================= ========= ========
+
+The cause is the one found on run 26. No scripted fix was found.

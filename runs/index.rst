@@ -4,8 +4,9 @@ Runs
 One row per layout run that decided something. Slack is the worst at the slow corner (setup) and the
 fast corner (hold) as the sign-off run or the named stage reports it; overflow is the global router's
 count of gcell edges over their adjusted capacity, first pass and final; DRC is the router's count and
-the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 24 is the frozen layout of record and run 26 its ECO;
-for an ECO run the overflow is what its incremental global route reads from the frozen database.
+the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 31 is the frozen layout of
+record and run 32 its ECO (runs 24 and 26 were those of release 1.0). For an ECO run the overflow
+is what its incremental global route reads from the frozen database.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +227,61 @@ for an ECO run the overflow is what its incremental global route reads from the 
      - 0, 0
      - die 31,316 um2, cells 9,840 um2, 59.9%
      - *Kit-update ECO*
+
+   * - 27
+     - GDS (trial), tree of 40 um wires
+     - +48.8 ps (flow)
+     - 0 (flow)
+     - +6.6 ps (fast, flow)
+     - 21 / 11
+     - 0, not run
+     - not measured
+     - *Clock tree at the slow corner*
+   * - 28
+     - GDS (trial), 70 um, every tree net upsized
+     - +54.8 ps (flow)
+     - 0 (flow)
+     - +7.3 ps (fast, flow)
+     - 13 / 6
+     - 0, not run
+     - not measured
+     - *Clock tree at the slow corner*
+   * - 29
+     - GDS (trial), 55 um, every tree net upsized
+     - +60.0 ps (flow)
+     - 0 (flow)
+     - +6.7 ps (fast, flow)
+     - 19 / 12
+     - 0, not run
+     - not measured
+     - *Clock tree at the slow corner*
+   * - 30
+     - GDS (trial), 55 um, nets between tree cells upsized
+     - +130.2 ps (flow)
+     - 0 (flow)
+     - +6.1 ps (fast, flow)
+     - 19 / 13
+     - 0, not run
+     - not measured
+     - *Clock tree at the slow corner*
+   * - 31
+     - GDS, whole sign-off (record check against run 24 failed), frozen layout of record
+     - +138.3 ps
+     - 0
+     - +6.0 ps (fast)
+     - 19 / 13
+     - 0, 0
+     - die 31,316 um2, cells 9,961 um2, 60.3%
+     - *Clock tree at the slow corner*
+   * - 32
+     - ECO of run 31, whole sign-off (record check against run 26 failed)
+     - +120.9 ps (raised rules)
+     - 0
+     - +6.05 ps (fast)
+     - 802 read from the database
+     - 0, 0
+     - die 31,316 um2, cells 9,997 um2, 60.5%
+     - *Clock tree at the slow corner*, *Kit-update ECO*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the
 figures of the recorded sign-off run, against which each later run is compared.

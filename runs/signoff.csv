@@ -1,31 +1,31 @@
 name,figure,value
 boaster_atc,bench_hit_latency_cycles,5
 boaster_atc,bench_hit_lookups_pct,100
-boaster_atc,cell_area_um2,9814.05
+boaster_atc,cell_area_um2,9961.00
 boaster_atc,core_area_um2,28289.2
 boaster_atc,die_area_um2,31315.8
 boaster_atc,excepted_endpoints,30036
 boaster_atc,exceptions,15
-boaster_atc,hold_slack_ns,0.005647
+boaster_atc,hold_slack_ns,0.005996
 boaster_atc,max_delays_ns,1.176
 boaster_atc,period_ns,1.176
-boaster_atc,power_mw,57.1595
-boaster_atc,setup_slack_ns,0.089149
+boaster_atc,power_mw,57.0433
+boaster_atc,setup_slack_ns,0.138315
 boaster_atc,synth_cells,48142
 boaster_atc,timed_endpoints,72129
-boaster_atc,wire_length_um,629000
+boaster_atc,wire_length_um,661000
 boaster_atc_eco,bench_hit_latency_cycles,5
 boaster_atc_eco,bench_hit_lookups_pct,100
-boaster_atc_eco,cell_area_um2,9840.26
+boaster_atc_eco,cell_area_um2,9996.53
 boaster_atc_eco,core_area_um2,28289.2
 boaster_atc_eco,die_area_um2,31315.8
 boaster_atc_eco,excepted_endpoints,30036
 boaster_atc_eco,exceptions,15
-boaster_atc_eco,hold_slack_ns,0.006022
+boaster_atc_eco,hold_slack_ns,0.006050
 boaster_atc_eco,max_delays_ns,1.176
 boaster_atc_eco,period_ns,1.176
-boaster_atc_eco,power_mw,57.2533
-boaster_atc_eco,setup_slack_ns,0.068266
+boaster_atc_eco,power_mw,57.1370
+boaster_atc_eco,setup_slack_ns,0.120909
 boaster_atc_eco,synth_cells,48142
 boaster_atc_eco,timed_endpoints,72129
-boaster_atc_eco,wire_length_um,629318
+boaster_atc_eco,wire_length_um,662000
