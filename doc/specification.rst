@@ -854,12 +854,12 @@ where its edges are slowest. The aims of the two passes leave room for three eff
 
    * - Effect on a tree pin at SS
      - Size
-   * - extraction against the placement estimate, longest nets
-     - up to 10 ps either way
+   * - extraction against the placement estimate, on the longest nets
+     - from 10 ps lower to over 20 ps higher
    * - via resistance, which the sign-off's extraction adds to the flow's
      - about 4 ps on the slowest pin
    * - kit update, M2 to M5 capacitance raised by 10%, with the tree kept by the ECO
-     - at most 10% of the wire's share of the edge
+     - at most 10% of the wire's share of the edge, 0.5 ps on the built tree
 
 The slew at every pin of every tree is measured on each final layout by ``make clock-slew``, at SS,
 TT and FF in both modes, with the layout extracted by the database's own rules (``clock-slew-eco``
