@@ -830,7 +830,7 @@ net while the tree is built, and each then gets its own buffer, as given under F
 
 The 55 um bound is set by the tracker's gated branches. The key registers of one tracker entry spread
 over about 110 by 80 um, and without the bound a single BUFx16f behind each gate drove nine leaf
-buffers across that area at up to 83 ps at SS. The bound adds one or two levels and about 40 ps of
+buffers across that area at up to 83 ps at SS. The bound adds one or two levels and about 35 ps of
 latency.
 
 Two passes follow the tree builder, on placement estimates at the slow corner:
