@@ -1,6 +1,7 @@
 POPPY ?= poppy
 FOUR_STATE_OUT ?= build/four_state
 FOUR_STATE_RUNS ?= workload reset_clk reset_apb
+FOUR_STATE_PERIOD ?= 1.176
 FOUR_STATE_CASE ?= tests/cases/lost_reset_xlt_count.sed
 FOUR_STATE_CASE_FILE ?= rtl/atc_lookup.sv
 FOUR_STATE_SOURCES ?= $(design_files)
@@ -23,7 +24,7 @@ four-state:
 	mkdir -p $(FOUR_STATE_OUT)
 	failed=0; \
 	for run in $(FOUR_STATE_RUNS); do \
-	  $(POPPY_SIM) $(FOUR_STATE_SOURCES) $(bench_files) +test=$$run +period_ns=1.176 > $(FOUR_STATE_OUT)/$$run.log 2>&1; \
+	  $(POPPY_SIM) $(FOUR_STATE_SOURCES) $(bench_files) +test=$$run +period_ns=$(FOUR_STATE_PERIOD) > $(FOUR_STATE_OUT)/$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(FOUR_STATE_OUT)/$$run.log)" = "BENCH PASS" ] \
 	      && ! grep -q "BENCH ERROR\|BENCH FAIL" $(FOUR_STATE_OUT)/$$run.log; then \

@@ -7,7 +7,7 @@ set_thread_count $::env(NUM_CORES)
 read_liberty {*}$::env(SYNTH_CELL_LIBS)
 read_liberty {*}$::env(SYNTH_MACRO_LIBS)
 read_lef $::env(TECH_LEF) {*}$::env(SYNTH_LEFS)
-flow_source $::env(PLATFORM_DIR)/setRC.tcl
+flow_source $::env(SYNTH_SET_RC)
 
 # DFFHQx4 has no scan twin, so every register must map to DFFHQN
 set_dont_use $::env(SYNTH_DONT_USE)

@@ -21,6 +21,9 @@ SYNTH_SDC ?= constraints/boaster_atc_func.sdc
 SYNTH_RTL ?= rtl/atc_pkg.sv $(filter-out rtl/atc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_EFFORT ?= high
 SYNTH_NETLIST := $(SYNTH_OUT)/$(DESIGN_NAME).v
+# a speed grade on the updated kit bans more cells and raises the layer capacitance
+SYNTH_DONT_USE ?= DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_SET_RC ?= $(PLATFORM_DIR)/setRC.tcl
 
 vt_libs = $(foreach vt,$(SYNTH_VT), \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -38,13 +41,13 @@ SYNTH_ENV = SYNTH_OUT=$(SYNTH_OUT) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_N
   SYNTH_MACRO_LIBS="$(macro_libs)" \
   TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   SYNTH_LEFS="$(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
-  SYNTH_DONT_USE="DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*" \
+  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SET_RC=$(SYNTH_SET_RC) \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_SET_RC) tools/synth.tcl
 	mkdir -p $(SYNTH_OUT)
 	$(SYNTH_ENV) $(GATESYN) --run-record $(SYNTH_OUT)/run.json tools/synth.tcl \
 	  > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
