@@ -4,6 +4,7 @@ include flow/flow.mk
 -include tools/scan.mk
 -include model/murphi/model.mk
 include eco/eco.mk
+include flow/grade.mk
 include flow/views.mk
 include eco/checks.mk
 include scripts/clock_slew.mk
@@ -25,7 +26,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # what every landing must pass
-ci: ci-function ci-place equivalence ci-early ci-eco check-floorplan-bad
+ci: ci-function ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -40,14 +41,16 @@ ci-eco: kit-update
 	signoff run $(SIGNOFF_ECO_CONFIG) --early $(flow_results)/3_3_place_gp.def -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_eco
 
-# the whole sign-off of both levels from a clean checkout, then the project's own checks on both
-# layouts; every part runs
-signoff: layout eco views
+# the whole sign-off of the three databases from a clean checkout, frozen, ECO and 900 MHz grade, then
+# the project's own checks on each layout; every part runs
+signoff: layout eco grade-layout views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 # targets of the specification that the sign-off command does not measure

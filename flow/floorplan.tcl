@@ -12,6 +12,16 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# A speed grade keeps the outline of the 850 MHz layout, so its utilization follows from its netlist
+if {[info exists ::env(FLOORPLAN_DIE_AREA)] && [info exists ::env(FLOORPLAN_CORE_AREA)]} {
+  set ::env(DIE_AREA) $::env(FLOORPLAN_DIE_AREA)
+  set ::env(CORE_AREA) $::env(FLOORPLAN_CORE_AREA)
+  lassign $::env(FLOORPLAN_CORE_AREA) x0 y0 x1 y1
+  puts [format "floorplan: %.0f um2 of cells and macros in the kept core %.3f x %.3f um, starting utilization %.3f" \
+    $area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]]
+  return
+}
+
 # core for the starting utilization, inside a die of the given aspect
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set aspect $::env(FLOORPLAN_ASPECT)

@@ -13,22 +13,30 @@ flow_objects := $(flow_work)/objects/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 # the platform resets DONT_USE_CELLS, so it is given on the command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# A speed grade gives its constraints and limits, the platform settings that its configuration cannot
+# set (FLOW_ARGS), and the files outside the flow that its layout starts from (FLOW_INPUTS).
+FLOW_SDC ?= constraints/boaster_atc_func.sdc
+FLOW_LIMITS ?= signoff/boaster_atc.limits.toml
+FLOW_ARGS ?=
+FLOW_INPUTS ?=
+# a layout whose outline, core, macros and pins the floorplan check holds this one to
+FLOW_REFERENCE_DEF ?=
+
 ORFS = $(MAKE) --no-print-directory -C $(flow_work) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(flow_work) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" $(FLOW_ARGS) \
   -o $(flow_results)/1_2_yosys.v -o $(flow_results)/1_2_yosys.sdc
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
-  FLOW_CONFIG=$(FLOW_CONFIG) SDC_FILE=constraints/boaster_atc_func.sdc \
-  LIMITS=signoff/boaster_atc.limits.toml
+  FLOW_CONFIG=$(FLOW_CONFIG) SDC_FILE=$(FLOW_SDC) LIMITS=$(FLOW_LIMITS) REFERENCE_DEF=$(FLOW_REFERENCE_DEF)
 
 # scripts up to placement; a change in the later stages keeps the placement
 place_scripts := $(addprefix flow/,floorplan.tcl scan_swap.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_neck.tcl \
   scan_stitch.tcl report_placed.tcl)
 
 # a new netlist starts the layout afresh
-$(flow_results)/1_2_yosys.v: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) $(place_scripts)
+$(flow_results)/1_2_yosys.v: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOW_CONFIG) $(place_scripts) $(FLOW_INPUTS)
 	rm -rf $(flow_results) $(flow_logs) $(flow_reports) $(flow_objects)
 	mkdir -p $(flow_results)
 	cp $(SYNTH_SDC) $(flow_results)/1_2_yosys.sdc

@@ -38,7 +38,12 @@ liberty_names_itself = for lib in $(1)/boaster_atc_*_*.lib; do \
     grep -q "^library ($$(basename $$lib .lib))" $$lib || { echo "$$lib names another library"; exit 1; }; \
   done
 
-# hand-off of one database: $(1) name, $(2) DEF, $(3) GDS, $(4) layer RC, $(5) extraction rules
+# the 900 MHz grade is built on the kit update and has constraints of its own
+VIEWS_900MHZ_DEF ?= $(grade_results)/6_final.def
+VIEWS_900MHZ_GDS ?= $(grade_results)/6_final.gds
+
+# hand-off of one database: $(1) name, $(2) DEF, $(3) GDS, $(4) layer RC, $(5) extraction rules, $(6) the
+# constraints of each mode as constraints/NAME_MODE.sdc, by NAME
 # The first session writes the SPEF that the later ones read, so func at SS comes first.
 define write_views
 	rm -rf $(VIEWS_OUT)/$(1) $(VIEWS_OUT)/work/$(1)
@@ -47,6 +52,7 @@ define write_views
 	  for corner in $(VIEWS_CORNERS); do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(2) VIEWS_DIR=$(VIEWS_OUT)/$(1) VIEWS_WORK=$(VIEWS_OUT)/work/$(1) \
 	      VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_RC=$(4) VIEWS_RULES=$(5) VIEWS_THREADS=$(VIEWS_THREADS) \
+	      VIEWS_CONSTRAINTS=constraints/$(6) \
 	      $(PNR_EXE) -exit -no_init flow/views.tcl \
 	      > $(VIEWS_OUT)/work/$(1)/views_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(VIEWS_OUT)/work/$(1)/views_$${mode}_$$corner.log; exit 1; }; \
@@ -63,17 +69,22 @@ define write_views
 	done
 endef
 
-.PHONY: views views-frozen views-eco views-check-bad
+.PHONY: views views-frozen views-eco views-900mhz views-check-bad
 
-# both hand-offs; the eco keeps the outline and pins, so the two abstracts may differ in obstructions only
-views: views-frozen views-eco
+# The three hand-offs. The eco keeps the outline and pins, and the 900 MHz grade keeps them from the
+# 850 MHz layout, so the abstracts may differ in obstructions only.
+views: views-frozen views-eco views-900mhz
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/eco/boaster_atc.lef
+	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/900mhz/boaster_atc.lef
 
 views-frozen: $(VIEWS_FROZEN_GDS) $(VIEWS_FROZEN_DEF) flow/views.tcl
-	$(call write_views,frozen,$(VIEWS_FROZEN_DEF),$(VIEWS_FROZEN_GDS),$(VIEWS_FROZEN_RC),$(VIEWS_FROZEN_RULES))
+	$(call write_views,frozen,$(VIEWS_FROZEN_DEF),$(VIEWS_FROZEN_GDS),$(VIEWS_FROZEN_RC),$(VIEWS_FROZEN_RULES),boaster_atc)
 
 views-eco: $(VIEWS_ECO_GDS) $(VIEWS_ECO_DEF) $(KIT_UPDATE)/banned_cells.txt flow/views.tcl
-	$(call write_views,eco,$(VIEWS_ECO_DEF),$(VIEWS_ECO_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES))
+	$(call write_views,eco,$(VIEWS_ECO_DEF),$(VIEWS_ECO_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES),boaster_atc)
+
+views-900mhz: $(VIEWS_900MHZ_GDS) $(VIEWS_900MHZ_DEF) $(KIT_UPDATE)/banned_cells.txt flow/views.tcl
+	$(call write_views,900mhz,$(VIEWS_900MHZ_DEF),$(VIEWS_900MHZ_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES),boaster_atc_900mhz)
 
 # Bad inputs, each of which must be refused: a copy of the frozen abstract with one pin moved, the
 # constraints of each mode as read, a written SDC less its derates, and a slow view under a fast name.

@@ -51,7 +51,11 @@ read_spef $out/boaster_atc.spef
 # own drivers replace and which the timing view would otherwise count into every arc. They are read
 # after the parasitics, so that the port budgets are referred to the extracted clock arrivals.
 set ::clock_tree_built 1
-set in [open constraints/boaster_atc_$mode.sdc]
+set prefix constraints/boaster_atc
+if {[info exists ::env(VIEWS_CONSTRAINTS)]} {
+  set prefix $::env(VIEWS_CONSTRAINTS)
+}
+set in [open ${prefix}_$mode.sdc]
 set constraints [regsub -all -line {^set_driving_cell .*$} [read $in] {}]
 close $in
 set copy [open $work/constraints_${mode}_$corner.sdc w]

@@ -25,15 +25,27 @@ set pin_channel 10.0
 set clock_rows 4
 set scan_chains 8
 
-# settings of the flow, and the layer limits
+# settings of the flow, and the layer limits; a grade's configuration includes the 850 MHz one first
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+proc read_settings {path} {
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$} $line -> included]} {
+      read_settings [file join [file dirname $path] $included]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set ::settings $name $value
+    }
   }
+  close $config
 }
-close $config
+read_settings $::env(FLOW_CONFIG)
+
+# A speed grade keeps the outline, pins and macros of the 850 MHz layout (REFERENCE_DEF) and does not
+# size its core, so its utilization is reported and bounded above only.
+set reference {}
+if {[info exists ::env(REFERENCE_DEF)] && $::env(REFERENCE_DEF) ne ""} {
+  set reference $::env(REFERENCE_DEF)
+}
 set limits [open $::env(LIMITS)]
 set limits_text [read $limits]
 close $limits
@@ -45,7 +57,7 @@ set level_of_supply [[$tech findLayer $top_supply_layer] getRoutingLevel]
 if {[[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel] > $level_of_top} {
   lappend failures "signals may be routed on [dict get $settings MAX_ROUTING_LAYER], above $top_layer"
 }
-if {[dict get $settings FLOORPLAN_UTILIZATION] != $target_utilization} {
+if {$reference eq "" && [dict get $settings FLOORPLAN_UTILIZATION] != $target_utilization} {
   lappend failures "the floorplan is sized for [dict get $settings FLOORPLAN_UTILIZATION], not $target_utilization"
 }
 if {[dict get $settings SCAN_CHAINS] != $scan_chains} {
@@ -72,7 +84,12 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
-if {$utilization < $target_utilization - 0.005 || $utilization > $target_utilization + $placed_growth} {
+if {$reference ne ""} {
+  # the grade's netlist in the kept core, with the same room for growth as the 850 MHz layout
+  if {$utilization > $target_utilization + $placed_growth} {
+    lappend failures [format "utilization %.3f, above %.2f" $utilization [expr {$target_utilization + $placed_growth}]]
+  }
+} elseif {$utilization < $target_utilization - 0.005 || $utilization > $target_utilization + $placed_growth} {
   lappend failures [format "utilization %.3f, outside %.2f to %.2f" $utilization $target_utilization \
     [expr {$target_utilization + $placed_growth}]]
 }
@@ -303,6 +320,65 @@ foreach net [$block getNets] {
       }
     }
   }
+}
+
+# outline, core, macros and pins against the reference layout, read into a database of its own
+if {$reference ne ""} {
+  set kept [odb::dbDatabase_create]
+  odb::read_lef $kept $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef [list {*}[lmap vt {R L SL} {string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef}] \
+                 $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef] {
+    odb::read_lef $kept $lef
+  }
+  set kept_block [[odb::read_def [$kept getTech] $reference] getBlock]
+  proc box_text {box} {
+    return [format "(%d %d) (%d %d)" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach {what mine theirs} [list die [$block getDieArea] [$kept_block getDieArea] \
+                                core [$block getCoreArea] [$kept_block getCoreArea]] {
+    if {[box_text $mine] ne [box_text $theirs]} {
+      lappend failures "$what [box_text $mine], not [box_text $theirs] as in $reference"
+    }
+  }
+  set compared 0
+  foreach inst $macros {
+    set other [$kept_block findInst [$inst getName]]
+    if {$other eq "NULL"} {
+      lappend failures "macro [$inst getName] is not in $reference"
+    } elseif {[box_text [$inst getBBox]] ne [box_text [$other getBBox]] || [$inst getOrient] ne [$other getOrient]} {
+      lappend failures "macro [$inst getName] at [box_text [$inst getBBox]] [$inst getOrient], not\
+        [box_text [$other getBBox]] [$other getOrient]"
+    } else {
+      incr compared
+    }
+  }
+  set kept_pins 0
+  foreach other [$kept_block getBTerms] {
+    set bterm [$block findBTerm [$other getName]]
+    if {$bterm eq "NULL"} {
+      lappend failures "port [$other getName] of $reference is missing"
+      continue
+    }
+    set shapes {}
+    foreach term [list $bterm $other] {
+      set list {}
+      foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend list "[[$box getTechLayer] getName] [box_text $box]"
+        }
+      }
+      lappend shapes [lsort $list]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+      lappend failures "port [$other getName] at [lindex $shapes 0], not [lindex $shapes 1]"
+    } else {
+      incr kept_pins
+    }
+  }
+  if {[llength [$block getBTerms]] != [llength [$kept_block getBTerms]]} {
+    lappend failures "[llength [$block getBTerms]] ports, not [llength [$kept_block getBTerms]]"
+  }
+  puts "floorplan kept: outline, core, $compared macros and $kept_pins ports compared with $reference"
 }
 
 foreach failure [lrange $failures 0 49] {
