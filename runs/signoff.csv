@@ -1,7 +1,7 @@
 name,figure,value
 boaster_atc,bench_hit_latency_cycles,5
 boaster_atc,bench_hit_lookups_pct,100
-boaster_atc,cell_area_um2,9961.00
+boaster_atc,cell_area_um2,9961
 boaster_atc,core_area_um2,28289.2
 boaster_atc,die_area_um2,31315.8
 boaster_atc,excepted_endpoints,30036
@@ -14,6 +14,21 @@ boaster_atc,setup_slack_ns,0.138315
 boaster_atc,synth_cells,48142
 boaster_atc,timed_endpoints,72129
 boaster_atc,wire_length_um,661000
+boaster_atc_900mhz,bench_hit_latency_cycles,5
+boaster_atc_900mhz,bench_hit_lookups_pct,100
+boaster_atc_900mhz,cell_area_um2,10050.8
+boaster_atc_900mhz,core_area_um2,28289.2
+boaster_atc_900mhz,die_area_um2,31315.8
+boaster_atc_900mhz,excepted_endpoints,30036
+boaster_atc_900mhz,exceptions,15
+boaster_atc_900mhz,hold_slack_ns,0.005588
+boaster_atc_900mhz,max_delays_ns,1.111
+boaster_atc_900mhz,period_ns,1.111
+boaster_atc_900mhz,power_mw,60.2202
+boaster_atc_900mhz,setup_slack_ns,0.075132
+boaster_atc_900mhz,synth_cells,48161
+boaster_atc_900mhz,timed_endpoints,72129
+boaster_atc_900mhz,wire_length_um,667643
 boaster_atc_eco,bench_hit_latency_cycles,5
 boaster_atc_eco,bench_hit_lookups_pct,100
 boaster_atc_eco,cell_area_um2,9996.53
@@ -21,10 +36,10 @@ boaster_atc_eco,core_area_um2,28289.2
 boaster_atc_eco,die_area_um2,31315.8
 boaster_atc_eco,excepted_endpoints,30036
 boaster_atc_eco,exceptions,15
-boaster_atc_eco,hold_slack_ns,0.006050
+boaster_atc_eco,hold_slack_ns,0.00605
 boaster_atc_eco,max_delays_ns,1.176
 boaster_atc_eco,period_ns,1.176
-boaster_atc_eco,power_mw,57.1370
+boaster_atc_eco,power_mw,57.137
 boaster_atc_eco,setup_slack_ns,0.120909
 boaster_atc_eco,synth_cells,48142
 boaster_atc_eco,timed_endpoints,72129

@@ -111,3 +111,7 @@ names = [
   "ep_inv_data[123]", "ep_inv_data[124]", "ep_inv_data[125]", "ep_inv_data[126]", "ep_inv_data[127]"
 ]
 reason = "reserved fields of the Translation Completion and Invalidate Request records, which the block ignores"
+
+# the workload runs at the grade's period, so that its activity and power are those of 900 MHz
+[power]
+workload = "test=workload +period_ns=1.111"
