@@ -430,9 +430,9 @@ reset and falls only after the request falls.
 The reset state passes two ``clk`` flops before its synchronizer, so it reaches the APB side at
 least two ``clk`` cycles behind any acknowledge given before the reset, and an acknowledged access
 never ends in an error. The crossing data registers have no reset, so a reset cannot change them
-under a pending acknowledge. The crossing assumes ``clk`` at 1.176 ns and a delay of at most one
-``clk`` period on every path between the domains, which the constraints bound to 1.176 ns with no
-hold check.
+under a pending acknowledge. The crossing assumes ``clk`` at 1.176 ns (1.111 ns in the 900 MHz
+grade) and a delay of at most one ``clk`` period on every path between the domains, which the
+constraints bound to one period with no hold check.
 
 Clock gates are instances of ``atc_clock_gate``, a wrapper around ``ICGx1_ASAP7_75t_R`` with its
 test enable ``SE`` tied to ``scan_en``. They gate the tracker entries, the park bookkeeping, the
@@ -1063,3 +1063,128 @@ scripts:
 Each measuring script is seen to fail once on a bad input: the count on the frozen netlist
 (``eco-banned-bad``) and the share on a copy of the frozen layout with one logic cell in 16 moved or
 renamed (``eco-placement-bad``).
+
+900 MHz speed grade
+===================
+
+The 900 MHz grade (``boaster_atc_900mhz``, release 1.2) is the same RTL (``TRACKER_DEPTH`` 48)
+built anew from synthesis for a 1.111 ns ``clk`` on the kit as updated: the layer RC of synthesis and
+of the flow, and the extraction rules, carry the raised M2 to M5 capacitance, and no cell of either
+reading of the ban is used, BUFx3 included. It is a third database beside the frozen layout and its
+ECO, which stay as they are and keep building and signing off at 850 MHz.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 850 MHz (frozen, ECO)
+     - 900 MHz grade
+   * - ``clk`` period in func
+     - 1.176 ns
+     - 1.111 ns
+   * - engine ports, input / output delay outside the block
+     - 470 / 530 ps
+     - the same
+   * - endpoint streams and ``xlt_``, input / output delay
+     - 640 / 640 ps
+     - the same
+   * - APB at 100 MHz, scan shift at 100 MHz
+     - 4.5 ns, 5 ns on every port in shift
+     - the same
+   * - uncertainty, setup / hold
+     - 35 / 10 ps
+     - the same
+   * - bound on a crossing or an asynchronous input
+     - 1.176 ns
+     - 1.111 ns
+   * - SRAM power for the IR drop, 256x64 / 256x128
+     - 3 / 5 mW
+     - 3.18 / 5.30 mW
+   * - static IR drop, SLVT share, layers
+     - 3%, 35%, M1-M7 / M8-M9
+     - the same
+   * - outline, core, macros and pins
+     - 209.358 x 149.580 um
+     - those of the 850 MHz layout
+   * - banned cells
+     - none in the ECO (derived list)
+     - none of the derived list and no BUFx3
+
+The port delays keep their picoseconds. They are the engines' and the endpoint's own timing and a
+wire across the die at the slow corner, and none of them shrinks with the block's clock. The SRAM
+power scales with the clock and is rounded up. The uncertainty is jitter and margin and keeps its
+value. The grade is therefore set by the paths that the RTL fixes: ``xlt_ready`` through the output
+slice's skid register and clock-gate enable, the SRAM read data through the way compare and parity
+into L3, and the tracker's free-entry chain into ``fill_entry``.
+
+Build
+-----
+
+``flow/grade.mk`` runs each 850 MHz step again with the grade's variables, in build folders of its
+own (``build/synth_900mhz``, ``build/flow_900mhz``): ``make grade-flow-STEP`` is ``make STEP`` of the
+grade, and ``make grade-layout`` builds it to GDS. What differs from the 850 MHz flow is listed in one
+place, ``flow/config_900mhz.mk``, each item with its reason:
+
+- the constraints ``constraints/boaster_atc_900mhz_func.sdc`` and ``_shift.sdc``, derived from the
+  850 MHz constraints by ``scripts/derive_grade_sdc.tcl`` (``make grade-sdc``), which changes only
+  the ``clk`` period and the one-period bounds and stops on any other mention of 1176 ps;
+- the die and core of the 850 MHz layout, so that the macros, which are placed from the core, land
+  where they are there, and the pins as the 850 MHz layout's pin placement placed them;
+  the starting utilization follows from the netlist and is reported (0.559 for the first netlist),
+  not set;
+- a copy of the platform folder made of links to the installed one, with the kit update's raised
+  layer RC and extraction rules in place of the installed ones, because the flow reads both from
+  the platform folder;
+- BUFx2 and BUFx3 on the dont-use lists of synthesis and the flow, besides the xp drives that the
+  850 MHz lists already bar (the HB delay cells among them).
+
+Everything else, the scan insertion, the clock tree and its slew aims, the hold margins and the
+power grid, is the 850 MHz flow's.
+
+Sign-off and own checks
+-----------------------
+
+``signoff/boaster_atc_900mhz.toml`` includes the locked limits of the grade, takes the raised
+extraction rules at SS, TT and FF, has both modes, and runs the workload at 1.111 ns for the power and
+IR drop. Its figures are kept in ``runs/signoff.csv`` under its own name. ``make grade-checks`` runs
+every own check of the 850 MHz layouts on the grade's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Target
+     - Measure
+     - Make target
+   * - constraints as derived
+     - the committed SDCs equal what the derivation writes now; an 850 MHz SDC with one more
+       line at 1176 ps is refused
+     - ``grade-sdc-check``, ``grade-sdc-check-bad``
+   * - no banned instance
+     - instances of the derived list and of BUFx3 in the grade's netlist, exactly 0; the ECO
+       netlist, which keeps the frozen layout's BUFx3, is refused
+     - ``grade-banned``, ``grade-banned-bad``
+   * - equivalence
+     - the placed netlist against the RTL
+     - ``grade-equivalence``
+   * - scan
+     - shift through every chain of the grade's netlist
+     - ``grade-scan-sim``
+   * - four-state
+     - the workload and both resets on the grade's netlist at 1.111 ns
+     - ``grade-four-state``
+   * - floorplan
+     - outline, core, the nine macros and every port's shapes equal the 850 MHz layout's; pin
+       sides, chains, routing and supply layers as for 850 MHz; utilization reported, at most 66%;
+       a copy with one pin moved is refused
+     - ``grade-floorplan``, ``grade-floorplan-bad``
+   * - SLVT share
+     - at most 35% of the cells of the final layout
+     - ``grade-slvt``
+   * - clock-path slew
+     - every pin of both trees at most 60 ps, SS, TT and FF, both modes, raised rules
+     - ``grade-clock-slew``
