@@ -231,7 +231,9 @@ and the 900 MHz speed grade). A bench run is named by its plusargs, a protocol m
        ``xlt_ready`` to the slice's clock-gate enable would miss by 73 ps with the delays kept.
      - serious
      - Port delays keep their picoseconds, and the grade is 900 MHz.
-     - The grade's sign-off and its run records (not yet built)
+     - The grade's sign-off with the unchanged port delays (run 33: SIGNOFF PASS, +75.1 ps at SS),
+       and the ``xlt_ready`` path at placement and in the final layout in the record
+       *900 MHz speed grade* (+96.4 ps into the skid gate enable)
    * - P3
      - The flow bars every ICG from repair and from the tree builder, so a gate cannot be sized
        there.
@@ -243,28 +245,33 @@ and the 900 MHz speed grade). A bench run is named by its plusargs, a protocol m
      - Figures scaled for the grade were rounded in the block's favour.
      - minor
      - Only the SRAM power scales, rounded up.
-     - The grade's locked limits
+     - The grade's locked limits, which its sign-off configuration includes
    * - P5
      - The slack that the grade needs was overstated against the sign-off figures.
      - minor
      - It is stated from the ECO's sign-off slack.
-     - The grade's placement and sign-off records (not yet built)
+     - The record *900 MHz speed grade*: +13.0 ps at placement, +39.5 ps at global route and
+       +75.1 ps in the sign-off at 1.111 ns
    * - P6
      - Sizing the grade's die from its own netlist at 56% would change the outline, and a fixed
        outline fails a check that requires 56%.
      - minor
      - The grade keeps the 850 MHz die, core, macros and pins, and reports its starting
        utilization.
-     - The grade's floorplan check and outline goal (not yet built)
+     - ``make grade-floorplan``, which holds outline, core, macros and every port to the 850 MHz
+       layout, ``make grade-floorplan-bad``, and the ``die_area_um2`` goal (run 33: starting
+       utilization 0.559)
    * - P7
      - A new implementation on the updated kit may add BUFx3, which the other reading of the
        buffer clause bans.
      - minor
      - The grade uses no cell of either reading.
-     - The banned-instance count on the grade, BUFx3 included (not yet built)
+     - ``make grade-banned`` (run 33: 0 of 59,921), and ``make grade-banned-bad`` on the ECO
+       netlist, which keeps 574 BUFx3
    * - P8
      - Placed timing with ideal clocks overstates the SRAM-to-L3 path by about 36 ps and the
        ``fill_entry`` path by about 23 ps against the built tree.
      - minor
      - Ideas are judged at placement and confirmed at global route after the tree.
-     - The grade's run records (not yet built)
+     - The record *900 MHz speed grade*: the two paths at placement, after global route and in the
+       final layout. In run 33 neither was overstated at placement.

@@ -4,8 +4,9 @@ Boaster-ATC Integration Notes
 
 Boaster-ATC is delivered to the chip's top level as one flat hard block in ASAP7, with its nine
 SRAM macros inside. The top sees the block's pins on its four edges, two clocks, two resets, the
-scan ports and the M9 supply straps. Two databases are handed off, the frozen one built with the
-kit as installed and the ECO that follows the kit update. Both have the same outline and pins.
+scan ports and the M9 supply straps. Three databases are handed off: the frozen one built with the
+kit as installed and the ECO that follows the kit update, both at 850 MHz, and the 900 MHz speed
+grade built on the kit update. All three have the same outline and pins.
 The ports and their behaviour are defined in *Boaster-ATC Interface*, and the design in
 *Boaster-ATC Specification*.
 
@@ -147,8 +148,9 @@ connects its grid to them. An M8 and M9 ring runs in the 4.32 um margin around t
 inside the block is used only over the SRAMs. Signals inside the block use M2 to M7.
 
 The block's own static IR drop is limited to 3% per rail, measured from its straps with 3 mW for
-each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128``. The frozen layout takes 2.47% (run 31)
-and the ECO 2.54% (run 32), each fed along all its M9 straps, so the chip's grid up to the straps has
+each ``fakeram_256x64`` and 5 mW for the ``fakeram_256x128`` (3.18 and 5.30 mW in the 900 MHz
+grade). The frozen layout takes 2.47% (run 31), the ECO 2.54% (run 32) and the grade 1.89% (run 33),
+each fed along all its M9 straps, so the chip's grid up to the straps has
 the rest of a 3% budget, about half a point, and the two levels together have to stay within the
 chip's own budget.
 The largest drop lies in the rows above the park SRAM, where the rails are fed along M1 and M2 from
@@ -159,8 +161,10 @@ and are estimates.
 Databases
 =========
 
-Two databases are handed off. Both have the same outline, pins, pin order, macros, taps and clock
-tree, and the same logic function, proved equal to the frozen synthesized netlist.
+Three databases are handed off. The frozen layout and the ECO have the same outline, pins, pin
+order, macros, taps and clock tree, and the same logic function, proved equal to the frozen
+synthesized netlist. The 900 MHz grade is the same RTL synthesized and laid out anew: it has the
+outline, pins and macro placement of the other two, and its own netlist, tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +196,55 @@ tree, and the same logic function, proved equal to the frozen synthesized netlis
      - 48.1 ps at SS
      - 48.7 ps at SS (raised rules)
 
-The top should integrate the ECO views. The frozen views stay valid only with the kit as installed.
+The top should integrate the ECO views at 850 MHz. The frozen views stay valid only with the kit as
+installed.
+
+The 900 MHz grade (run 33) differs from the 850 MHz databases in these points; its outline, pins,
+port delays outside the block, modes and supply pins are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ECO, 850 MHz (run 32)
+     - 900 MHz grade (run 33)
+   * - ``clk`` period in func; bound on crossings
+     - 1.176 ns; 1.176 ns
+     - 1.111 ns; 1.111 ns
+   * - kit
+     - the kit update, by ECO on the frozen layout
+     - the kit update from synthesis on: raised M2 to M5 capacitance in the layer RC and
+       extraction, no cell of either reading of the ban (no BUFx2, HB or BUFx3)
+   * - cells
+     - 59,032, 574 of them BUFx3 kept from the frozen layout
+     - 59,912, no BUFx3; 2,376 hold buffers, all BUFx4
+   * - Vt mix of the cells, SLVT / LVT / RVT
+     - 6.1% / 4.4% / 89.5%
+     - 5.4% / 5.2% / 89.4%
+   * - setup slack at SS / hold slack at FF
+     - +120.9 / +6.05 ps
+     - +75.1 / +5.6 ps
+   * - power on the workload (SRAMs at 3 / 5 mW and 3.18 / 5.30 mW)
+     - 57.14 mW
+     - 60.22 mW
+   * - clock latency at SS, mean at the registers / skew
+     - 278.5 / 45.0 ps
+     - 269.0 / 43.7 ps
+   * - worst clock-path slew, any corner and mode
+     - 48.7 ps at SS
+     - 49.6 ps at SS
+
+A top that takes the grade runs ``clk`` at up to 900 MHz and reads the grade's own views: its
+clock latency, hold margins and pin timing are its own, not the ECO's.
 
 
 Hand-off views
 ==============
 
-``make views`` writes the frozen hand-off into ``build/views/frozen`` and the ECO's into
-``build/views/eco``. Both folders hold the same twelve files, and no built view is committed.
+``make views`` writes the frozen hand-off into ``build/views/frozen``, the ECO's into
+``build/views/eco`` and the 900 MHz grade's into ``build/views/900mhz``. The three folders hold the
+same twelve files, and no built view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +303,8 @@ Hand-off views
      - shift
      - FF
 
-The two abstracts are checked to have the same outline and pins. Their obstructions differ where the
-ECO rerouted. Each SDC is the mode's own constraints as resolved after the clock tree, with every
+The ECO's and the grade's abstracts are each checked to have the outline and pins of the frozen
+abstract. Their obstructions differ where the ECO rerouted and where the grade is routed anew. Each SDC is the mode's own constraints as resolved after the clock tree, with every
 port budget tied to a register clock pin, and it sources no file. It has no driving cells, because
 the chip's own drivers replace them.
 
@@ -274,14 +319,17 @@ own cell derates apply to them as to any cell. The setup and hold checks at the 
 contain the block's derates. In the shift models ``scan_en``, ``rst_n`` and ``apb_presetn`` are held
 by case analysis and have no checks.
 
-The ECO's SPEF and Liberty come from the raised extraction rules. Arcs through the SRAM macros rest
+The ECO's and the grade's SPEF and Liberty come from the raised extraction rules, and the grade's
+SDCs are its own, with ``clk`` at 1.111 ns. The grade's timing models carry the same library names as
+the 850 MHz ones, since a top loads the views of one database. Arcs through the SRAM macros rest
 on their typical-only views with a 10% derate and are estimates.
 
 
 Sign-off status
 ===============
 
-``make signoff`` builds the frozen database and the ECO from a clean checkout, runs the sign-off on
-both and the project's own checks on both layouts, and fails if any of them fails. The block is
-signed off only when both configurations give SIGNOFF PASS and every own check passes. The README
+``make signoff`` builds the frozen database, the ECO and the 900 MHz grade from a clean checkout,
+runs the sign-off on all three and the project's own checks on each layout, and fails if any of them
+fails. A database is signed off only when its configuration gives SIGNOFF PASS and every own check on
+its layout passes. The README
 states the current status and the release.

@@ -5,7 +5,8 @@ One row per layout run that decided something. Slack is the worst at the slow co
 fast corner (hold) as the sign-off run or the named stage reports it; overflow is the global router's
 count of gcell edges over their adjusted capacity, first pass and final; DRC is the router's count and
 the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 31 is the frozen layout of
-record and run 32 its ECO (runs 24 and 26 were those of release 1.0). For an ECO run the overflow
+record and run 32 its ECO (runs 24 and 26 were those of release 1.0), and run 33 is the 900 MHz
+grade. For an ECO run the overflow
 is what its incremental global route reads from the frozen database.
 
 .. list-table::
@@ -282,6 +283,16 @@ is what its incremental global route reads from the frozen database.
      - 0, 0
      - die 31,316 um2, cells 9,997 um2, 60.5%
      - *Clock tree at the slow corner*, *Kit-update ECO*
+   * - 33
+     - 900 MHz grade from synthesis, GDS, whole sign-off (first run failed power and IR drop on the
+       workload's period, second passed)
+     - +75.1 ps at 1.111 ns (raised rules)
+     - 0
+     - +5.6 ps (fast)
+     - 25 / 4
+     - 0, 0
+     - die 31,316 um2, cells 10,051 um2, 60.7%
+     - *900 MHz speed grade*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the
 figures of the recorded sign-off run, against which each later run is compared.
