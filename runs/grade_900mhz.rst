@@ -189,7 +189,13 @@ with ``+period_ns=1.111`` (``[power] workload``), and the second run, with ``--r
      - 0 / 0
 
 Power rises with the clock: 53.91 mW of the 60.22 mW are the SRAMs at their scaled 3.18 and
-5.30 mW. The IR drop fell from 2.47% to 1.89%; the cause was not analysed.
+5.30 mW. The IR drop fell from 2.47% to 1.89%. The worst point of run 31 is on VSS at
+``clkbuf_bank_8`` (130.9, 90.7 um), in the rows above the park SRAM that are fed along M1 and M2 only:
+17.3 mV there in run 31 and 9.4 mV in run 33, where the buffer stands in the same place. The cells in
+the 24 by 12 um patch around it (x 118 to 142, y 86 to 98 um) draw 0.214 mW in run 31 and 0.160 mW in
+run 33 (the sign-off's ``power/instances.tsv``, each cell by its DEF origin), because the new netlist
+is placed differently there. Run 33's worst point is on VDD at ``clkbuf_1_0_0_clk`` (111.0, 85.6 um),
+1.89%. The drop was not broken down further.
 
 Own checks
 ----------
