@@ -36,13 +36,18 @@ $(GRADE_PLATFORM)/setRC.tcl: $(KIT_UPDATE)/banned_cells.txt
 	rm $(GRADE_PLATFORM)/setRC.tcl $(GRADE_PLATFORM)/rcx_patterns.rules
 	cp $(KIT_UPDATE)/rcx_patterns.rules $(KIT_UPDATE)/setRC.tcl $(GRADE_PLATFORM)/
 
-GRADE_VARS = FLOW_WORK=$(GRADE_FLOW_WORK) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) \
+GRADE_VARS = GRADE_INSIDE=1 FLOW_WORK=$(GRADE_FLOW_WORK) FLOW_CONFIG=$(GRADE_FLOW_CONFIG) \
   FLOW_SDC=$(GRADE_SDC_FUNC) FLOW_LIMITS=$(GRADE_LIMITS) FLOW_REFERENCE_DEF=$(GRADE_REFERENCE_DEF) \
   FLOW_DONT_USE="$(FLOW_DONT_USE) $(GRADE_BANNED)" \
   FLOW_ARGS="PLATFORM_DIR=$(GRADE_PLATFORM) PINS_FROM=$(abspath $(GRADE_PINS_FROM))" \
   FLOW_INPUTS="flow/config.mk flow/pins_kept.tcl $(GRADE_PINS_FROM) $(GRADE_PLATFORM)/setRC.tcl" \
   SYNTH_OUT=$(GRADE_SYNTH_OUT) SYNTH_SDC=$(GRADE_SDC_FUNC) SYNTH_SET_RC=$(KIT_UPDATE)/setRC.tcl \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(GRADE_BANNED)"
+
+# The rules below belong to the project's own make only. The grade's steps run in a make of their own
+# (GRADE_INSIDE), where the 850 MHz flow's names stand for the grade's folders, and there a rule on the
+# grade's final files would replace the flow's own rule for them.
+ifndef GRADE_INSIDE
 
 .PHONY: grade-layout ci-grade grade-sdc grade-sdc-check grade-sdc-check-bad grade-signoff grade-checks \
   grade-banned grade-banned-bad grade-scan-sim grade-four-state grade-floorplan grade-floorplan-bad \
@@ -162,3 +167,5 @@ grade-clock-slew:
 	  CLOCK_SLEW_FROZEN_DEF=$(grade_results)/6_final.def CLOCK_SLEW_FROZEN_RC=$(KIT_UPDATE)/setRC.tcl \
 	  CLOCK_SLEW_FROZEN_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	  CLOCK_SLEW_FUNC_SDC=$(GRADE_SDC_FUNC) CLOCK_SLEW_SHIFT_SDC=$(GRADE_SDC_SHIFT)
+
+endif
