@@ -52,6 +52,13 @@ shapes to the 850 MHz layout, and passed.
      - 0
      - +5.7 ps
 
+.. code-block:: text
+
+  3_place_slack.rpt:     wns max 0.00; tns max 0.00; worst slack max 12.97
+  5_global_route.rpt:    tns max 0.00; worst slack max 39.53
+  6_final_slack.rpt:     slow  setup    71.2 ps  hold    19.3 ps
+                         fast  setup   249.0 ps  hold     5.7 ps
+
 Run 31, the frozen 850 MHz layout, read +78.6 ps at placement: the grade starts 65.6 ps lower, as the
 period is, and the repair after placement left the SLVT share at 2.6%. After the tree the repair
 swapped 6,575 cells (``RSZ`` iteration table in ``4_1_cts.log``) and put in 1,679 hold buffers, and
