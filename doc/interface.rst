@@ -9,6 +9,12 @@ and the APB port is in the ``apb_pclk`` domain. The top module ``boaster_atc`` h
 outstanding. The design behind the ports is described in *Boaster-ATC Specification*, and the
 duties of the chip around the block in *Boaster-ATC Integration Notes*.
 
+Two revisions of the block are in use. Revision B adds the 48-bit address check (CTRL[5]) and reads
+a new ID. Everything else at the ports is the same in both, and the few places where they differ are
+marked below: the ID, CTRL, cause 1 and two cases where requests meet. The frozen layout, its
+kit-update ECO and the 900 MHz grade are revision A, and the revision B database is an ECO of the
+kit-update ECO.
+
 
 Ports
 =====
@@ -257,7 +263,8 @@ the access needs.
      - Condition
    * - 1
      - noncanonical
-     - va[63:57] is not all equal to va[56]. No Translation Request is sent.
+     - va[63:57] is not all equal to va[56]. In revision B with CTRL[5] set, va[63:48] is not all
+       equal to va[47]. No Translation Request is sent.
    * - 2
      - denied
      - The completion succeeded but refused a needed permission that was requested, or its Priv
@@ -565,6 +572,17 @@ The outcome of each case below is fixed, unless it says that the order is free.
        stalls at the first engine request that hits, or replayed request that is to be sent. Such
        an engine request stalls even if its page has an entry that it would wait behind. Engine
        ports stop being ready as their buffers fill, and a pending Invalidate Completion waits.
+   * - Revision B: a request to a page above 48 bits while an entry of that page, allocated with
+       CTRL[5] clear, is still live and CTRL[5] has been set since
+     - The request faults with cause 1 and does not join the entry, so its fault word can leave
+       before the translated or fault words of the requests that wait behind the entry. Those
+       requests leave with the entry's completion as usual.
+   * - Revision B: a request that waits behind such an entry and needs W or X, which its
+       completion does not grant and which was not in the Translation Request, with CTRL[5] set
+       meanwhile
+     - As in revision A, a new Translation Request is sent for the page with the union of the
+       permissions, and the request leaves with that completion's result. A host with 48-bit
+       tables can answer it with Unsupported Request, which gives cause 4.
    * - A parity error in a way
      - The way misses for that lookup, which can lead to a Translation Request. PARITY_COUNT counts
        the lookup once each time it passes the decision, so again when the request is cancelled and
@@ -649,7 +667,7 @@ tables below do not name read as 0.
    * - 0x000
      - ID
      - read only
-     - 0x4154_4301
+     - 0x4154_4301 (revision A), 0x4154_4302 (revision B)
      - Constant
    * - 0x004
      - CTRL
@@ -697,6 +715,26 @@ tables below do not name read as 0.
      - Engine port enable, bit n for engine n
    * - [4]
      - Cache enable
+   * - [5]
+     - Revision B only: 48-bit address check, reset 0. While set, cause 1 is taken for an engine
+       request whose va[63:48] is not all equal to va[47]. Revision A reads 0 here and ignores a
+       write.
+
+CTRL resets to 0x0000_001F in both revisions. The block takes a CTRL write some ``clk`` cycles
+before the APB access completes, and no port shows that cycle. The 48-bit check therefore holds at
+the ports in this form:
+
+- an engine request accepted on ``eng<n>_req_`` after the cycle in which ``apb_pready`` of the
+  write is high is judged by the new value,
+- a request whose fault word or translated word is transferred before the cycle in which
+  ``apb_psel`` of the write rises is judged by the old value,
+- any other request may be judged by either value, and a request that is cancelled and sent again
+  inside the block is judged at its last pass.
+
+Replays of parked requests, Translation Completions and invalidations never read CTRL[5], and a
+CTRL write changes no cache word or tracker entry. The check comes before the cache, so with CTRL[5]
+set a request to a cached page above 48 bits (canonical in 57 bits but not in 48) faults with cause
+1.
 
 .. list-table:: STATUS
    :header-rows: 1

@@ -203,6 +203,47 @@ replayed before the clear. The bench's invalidation run covers these orders.
 The remaining cases confirm the rules of the specification. Each removes or
 moves one rule and shows the failure that follows.
 
+Revision B
+----------
+
+Revision B adds CTRL[5], the 48-bit address check. ``make model-revb`` applies
+``eco/revb/pipeline_model.patch`` to a copy of the pipeline model in
+``build/revb/murphi`` and runs it with the same options and limits. The copy
+adds CTRL[5] and a class of pages above 48 bits. One of the two pages is above
+48 bits, chosen when CTRL[5] is set, since nothing reads the class while the bit
+is clear. CTRL[5] can be set in any cycle and cleared once after that, and the
+set takes the place of the run's page change. An engine request takes its
+noncanonical flag from its kind and from CTRL[5] as it moves from L2 into L3,
+keeps it through a stall, takes it again after a cancel, and the decision at L3
+reads only the flag. While CTRL[5] is set, the host may refuse a page above 48
+bits.
+
+The copy checks that a flagged request faults at once and never joins an entry
+or translates, that a request without the flag never faults at L3, and that a
+replay is decided by its completion alone. The order rule covers every request
+that leaves L3: none leaves ahead of a parked request to its page, except a
+fault with cause 1. The copy passes with 11,236,323 states and 27,674,290 rules
+in 182 s on two threads, against 10,458,529 states for revision A, and every
+cover is hit, among them a cause-1 fault on a page with a live entry and a
+permission upgrade after the set.
+
+It found that the order rule of revision A does not hold for revision B as
+written. In the shortest trace, a read of P allocates with CTRL[5] clear,
+CTRL[5] is set, and a read of P from the other engine faults at L3 while the
+first still waits, so the fault leaves first. The specification states this
+outcome (*Boaster-ATC Interface*, section Where requests meet), and the
+testbench's scoreboard allows it. No other check of revision A fails.
+``make model-revb-bad`` runs two copies that must fail: one that searches the
+entries ahead of the noncanonical flag (the request waits behind the entry),
+and one in which a replay reads CTRL[5] (the replay's outcome differs from its
+completion).
+
+The copy leaves out a CTRL write in a run that also has a page change, a second
+set in one run and two pages above 48 bits. With either of the first two the
+state space passed 35 million states without ending in ten minutes. Which cycle
+samples CTRL[5] is not checked, since the rule for requests in flight lets them
+take either value.
+
 Cases
 -----
 

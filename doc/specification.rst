@@ -304,7 +304,8 @@ each access to it over the crossing described under Clocks. The register map is 
 
 A CTRL write takes effect in the cycle in which the bank performs the access. A port that it
 disables drops its ready one cycle later, and the requests that the port has already taken, in its
-slice and its buffer, go on.
+slice and its buffer, go on. In revision B, CTRL[5] is read by the noncanonical check in the cycle
+in which an engine request passes from L2 to L3 (section Revision B).
 
 
 Memories
@@ -1188,3 +1189,33 @@ every own check of the 850 MHz layouts on the grade's:
    * - clock-path slew
      - every pin of both trees at most 60 ps, SS, TT and FF, both modes, raised rules
      - ``grade-clock-slew``
+
+Revision B
+==========
+
+Hosts that run 4-level page tables use 48-bit virtual addresses, and their IOMMU answers a
+Translation Request for an address that is canonical in 57 bits but not in 48 with Unsupported
+Request. An engine would then get cause 4 after a round trip over the link, where its software
+expects cause 1 at once and no request on the link. Revision B (release 1.3) adds CTRL[5], the
+48-bit check, and reads ID 0x4154_4302. With CTRL[5] set, cause 1 is taken when va[63:48] is not all
+equal to va[47]; with it clear, revision A's rule on va[63:57] stands. CTRL still resets to 0x1F, so
+the check is off after reset. The ports and registers of both revisions are given in
+*Boaster-ATC Interface*.
+
+The check stays where it is, on the engine request's way from L2 into L3, and reads CTRL[5] as it
+stands in that cycle. The register bank performs a CTRL write 17 to 26 ``clk`` cycles before the APB
+access completes, through the crossing described under Clocks, and no port shows that cycle. The
+interface therefore states the rule at the ports: a request accepted after the write's PREADY is
+judged by the new value, one whose word leaves before the write's PSEL by the old value, and any
+other by either. Replays, completions and invalidations never read CTRL[5], and the write changes
+no cache word or tracker entry.
+
+Because the check comes ahead of the tracker search, two cases where requests meet are new. An entry
+allocated with CTRL[5] clear for a page above 48 bits can still be live when the bit is set. A later
+request to that page faults with cause 1 and does not join the entry, so its fault can leave before
+the requests that wait behind the entry. A waiting request that needs W or X, which the completion
+lacks, still sends a new Translation Request for the page, as in revision A, and can end with cause
+4 from a host with 48-bit tables. The revision B copy of the pipeline model was run before the RTL
+was changed. It passes with the order rule for one page restated to except a fault with cause 1, and
+without that exception it fails in the first case (*Boaster-ATC Protocol Models*, section Revision
+B).
