@@ -8,6 +8,8 @@ include flow/grade.mk
 include flow/views.mk
 include eco/checks.mk
 include scripts/clock_slew.mk
+include eco/revb/sources.mk
+include eco/revb/model.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml
 SIGNOFF_ECO_CONFIG := signoff/boaster_atc_eco.toml
