@@ -1,0 +1,53 @@
+Releases
+========
+
+Each release names the commit that was released, the clean rebuild that showed the databases come
+from the committed files alone, the sign-off runs and the CI run. The excerpts of the release runs are
+in ``runs/release_1.0.txt`` to ``runs/release_1.2.txt``.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 0551e88. It adds the 900 MHz grade (run 33), its sign-off, own checks and
+hand-off, and leaves the two 850 MHz databases as they were.
+
+``make signoff`` from a clean checkout of commit 504edba, whose files differ from 0551e88 only in the
+quoted report lines of the run 33 record, rebuilt all three layouts bit for bit (the same final DEFs
+as runs 31, 32 and 33) in 88 minutes, gave SIGNOFF PASS for the frozen configuration (28 checks), the
+ECO (29) and the 900 MHz grade (28, ``record`` included in each), and passed every project check on
+the three layouts. That checkout stood alone, so its runs compared no lock. A first clean checkout,
+of commit b1a0fb2, had stopped in the grade's layout: a rule of the project's make for the grade's
+final files replaced the flow's own rule inside the grade's make and started the layout again from
+inside itself. Commit 504edba keeps those rules out of it.
+
+``signoff run --release`` in the project's own checkout, where the lock is compared, gave SIGNOFF PASS
+for the grade (29 checks, ``lock`` and ``record`` included) and for the two 850 MHz configurations
+again (frozen 29, ECO 30), at 0551e88 and, for the ECO, at 5dfb85c, which adds only a log excerpt
+under ``tools/``. CI (``.ci/run``) passed in a fresh clone of 037b179 with an empty HOME: 7 passed,
+0 failed, in 12.5 minutes.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 801239f. It rebuilt the frozen layout with a clock tree that meets a clock-path
+slew limit of 60 ps at every pin of both trees, at every corner and in both modes (run 31), ran the
+ECO again on it (run 32), and hands off both modes.
+
+``make signoff`` from a clean checkout of that commit rebuilt both layouts bit for bit (the same final
+DEFs as runs 31 and 32) in 69 minutes, gave SIGNOFF PASS for the frozen configuration (28 checks,
+``record`` included) and for the ECO (29 checks, ``frozen`` and ``record`` included), and passed every
+project check on both layouts, the clock-path slew under the kit's and the kit update's rules and its
+failing inputs included. That checkout stood alone, so its runs compared no lock. ``signoff run
+--release`` in the project's own checkout then gave SIGNOFF PASS on both configurations: 29 checks
+for the frozen one and 30 for the ECO, with only antenna, rebuilt, levels and faults (and frozen, for
+the frozen level) not applicable. CI (``.ci/run``) passed in a fresh clone with an empty HOME: 6
+passed, 0 failed.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 7891501: the frozen layout (run 24) and the kit-update ECO (run 26), named in
+the README by commit 24e352d. A clean checkout of 7891501 rebuilt both layouts with identical final
+DEFs, ``make signoff`` gave SIGNOFF PASS for both (frozen 28 checks, ECO 29) and every own check
+passed. ``signoff run --release`` gave SIGNOFF PASS for the frozen configuration (29 checks) and the
+ECO (30). CI passed with 6 steps.
