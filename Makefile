@@ -5,17 +5,19 @@ include flow/flow.mk
 -include model/murphi/model.mk
 include eco/eco.mk
 include flow/grade.mk
+include eco/revb/sources.mk
+include eco/revb/eco.mk
 include flow/views.mk
 include eco/checks.mk
 include scripts/clock_slew.mk
-include eco/revb/sources.mk
 include eco/revb/model.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml
 SIGNOFF_ECO_CONFIG := signoff/boaster_atc_eco.toml
+SIGNOFF_REVB_CONFIG := signoff/boaster_atc_revb.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all lint bench ci ci-function ci-early ci-eco signoff own-checks slvt-final eco-checks
+.PHONY: all lint bench ci ci-function ci-early ci-eco ci-revb signoff own-checks slvt-final eco-checks
 
 all: layout
 
@@ -28,7 +30,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # what every landing must pass
-ci: ci-function ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade
+ci: ci-function ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade ci-revb
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -42,6 +44,11 @@ ci-eco: kit-update
 	signoff validate $(SIGNOFF_ECO_CONFIG)
 	signoff run $(SIGNOFF_ECO_CONFIG) --early $(flow_results)/3_3_place_gp.def -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_eco
+
+# revision B's configuration, and its bench with the directed tests at the 48-bit boundary
+ci-revb: revb-source
+	signoff validate $(SIGNOFF_REVB_CONFIG)
+	signoff run $(SIGNOFF_REVB_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_revb
 
 # the whole sign-off of the three databases from a clean checkout, frozen, ECO and 900 MHz grade, then
 # the project's own checks on each layout; every part runs
