@@ -467,7 +467,7 @@ foreach target [lsort -unique [dict values $net_map]] {
   if {[llength $loads] <= 2} {
     continue
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] revb_leaf_[$target getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] revb_leaf_buffer_[$target getName]]
   set output [new_net revb_leaf_[$target getName]]
   foreach iterm $loads {
     $iterm disconnect
