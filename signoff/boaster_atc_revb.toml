@@ -9,7 +9,7 @@ kit_update = "build/eco/kit"
 
 # revision B's RTL, synthesized on the kit update, is the reference of the final netlist
 [files]
-synth = "build/revb/synth/boaster_atc.v"
+synth = "build/revb/synth_patch/boaster_atc.v"
 def = "$revb_results/revb_final.def"
 gds = "$revb_results/revb_final.gds"
 

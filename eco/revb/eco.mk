@@ -28,7 +28,7 @@ revb_inputs = for file in $(1); do test -f $$file || { echo "missing $$file, whi
 # Synthesis runs in a make of its own, where the revision B netlist is the synthesis target itself.
 ifndef REVB_INSIDE
 
-.PHONY: revb-synth revb-compare revb-compare-bad revb-eco
+.PHONY: revb-synth revb-compare revb-compare-bad revb-eco revb-synth-patched
 
 revb-synth: $(REVB_NETLIST)
 
@@ -62,7 +62,26 @@ revb-compare-bad: $(REVB_CHANGED)
 	rm $(REVB_OUT)/compare/bad_missing.v
 	grep "^registers that the database lacks: .*response_rdata" $(REVB_OUT)/logs/compare_bad_missing.log
 
-revb-eco: $(REVB_RESULTS)/revb_final.gds
+# Revision B's synthesized netlist for the sign-off: revision A's with the same patch as the layout. A
+# netlist synthesized anew from revision B's RTL has the same function, but every cone of it is built
+# afresh, and the sign-off's prover leaves the parity trees of L2 undecided against the layout's.
+REVB_SYNTH_PATCH := $(REVB_OUT)/synth_patch
+REVB_SYNTH_PATCHED := $(REVB_SYNTH_PATCH)/$(DESIGN_NAME).v
+
+revb-synth-patched: $(REVB_SYNTH_PATCHED)
+
+$(REVB_SYNTH_PATCHED): $(REVB_CHANGED) $(REVB_NETLIST) eco/revb/netlist.tcl eco/revb/patch.tcl $(revb_common)
+	$(call revb_inputs,$(SYNTH_NETLIST) $(SYNTH_OUT)/registers.tsv $(KIT_UPDATE)/banned_cells.txt)
+	rm -rf $(REVB_SYNTH_PATCH)
+	mkdir -p $(REVB_SYNTH_PATCH) $(REVB_OUT)/logs
+	$(REVB_ENV) DESIGN_NAME=$(DESIGN_NAME) REVB_DB=$(REVB_SYNTH_PATCH) REVB_SYNTH_A=$(SYNTH_NETLIST) $(PNR_EXE) -exit eco/revb/netlist.tcl \
+	  > $(REVB_OUT)/logs/netlist.log 2>&1 || (tail -30 $(REVB_OUT)/logs/netlist.log; exit 1)
+	$(REVB_ENV) DESIGN_NAME=$(DESIGN_NAME) REVB_DB=$(REVB_SYNTH_PATCH) REVB_START=$(REVB_SYNTH_PATCH)/0_netlist.odb REVB_NETLIST_ONLY=1 \
+	  $(PNR_EXE) -exit eco/revb/patch.tcl > $(REVB_OUT)/logs/patch_netlist.log 2>&1 \
+	  || (tail -30 $(REVB_OUT)/logs/patch_netlist.log; exit 1)
+	test -s $@
+
+revb-eco: $(REVB_RESULTS)/revb_final.gds $(REVB_SYNTH_PATCHED)
 	cat $(REVB_OUT)/reports/*.rpt > $(REVB_OUT)/revb_record.rpt
 
 $(REVB_DB)/3_patch.odb: $(REVB_CHANGED) $(REVB_NETLIST) eco/revb/patch.tcl $(revb_common)
@@ -111,4 +130,17 @@ $(REVB_RESULTS)/revb_final.gds: $(REVB_RESULTS)/revb_final.odb
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(REVB_DB)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_OUT)/logs/gds.log 2>&1 || (tail -20 $(REVB_OUT)/logs/gds.log; exit 1)
 
+endif
+
+# the sign-off's reference netlist against revision B's RTL, and the final netlist against it too
+ifndef REVB_INSIDE
+.PHONY: revb-synth-equivalence revb-final-equivalence
+
+revb-synth-equivalence: $(REVB_SYNTH_PATCHED)
+	$(MAKE) --no-print-directory equivalence REVB_INSIDE=1 EQ_NETLIST=$(REVB_SYNTH_PATCHED) \
+	  EQ_OUT=$(REVB_OUT)/checks/synth_equivalence SYNTH_OUT=$(REVB_SYNTH) SYNTH_RTL="$(REVB_RTL)"
+
+revb-final-equivalence: $(REVB_RESULTS)/revb_final.v
+	$(MAKE) --no-print-directory equivalence REVB_INSIDE=1 EQ_NETLIST=$(REVB_RESULTS)/revb_final.v \
+	  EQ_OUT=$(REVB_OUT)/checks/final_equivalence SYNTH_OUT=$(REVB_SYNTH) SYNTH_RTL="$(REVB_RTL)"
 endif

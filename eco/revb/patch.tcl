@@ -1,4 +1,8 @@
-set stage 3_patch
+# The same patch is made on the database of run 32 and, with REVB_NETLIST_ONLY set, on revision A's
+# synthesized netlist, which then serves the sign-off as revision B's synthesized netlist. That copy has
+# no placement and no scan, so the steps for those are left out of it.
+set netlist_only [expr {[info exists ::env(REVB_NETLIST_ONLY)] && $::env(REVB_NETLIST_ONLY) ne ""}]
+set stage [expr {$netlist_only ? "1_patch_netlist" : "3_patch"}]
 set input $::env(REVB_START)
 source eco/revb/setup.tcl
 set db [ord::get_db]
@@ -294,7 +298,6 @@ foreach name $new_registers {
   }
   set master_name [unique [lmap inst $siblings {[$inst getMaster] getName}] "master of the registers beside $name"]
   set leaf [unique [lmap inst $siblings {[net_of $inst CLK] getName}] "leaf net of the registers beside $name"]
-  set scan_enable [unique [lmap inst $siblings {[net_of $inst SE] getName}] "scan enable of the registers beside $name"]
   set domain [unique [lmap inst $siblings {clock_source $inst}] "clock port of the registers beside $name"]
   if {$domain ne "clk"} {
     error "the registers beside $name are clocked from $domain"
@@ -302,9 +305,15 @@ foreach name $new_registers {
 
   set flop [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
   [$flop findITerm CLK] connect [$block findNet $leaf]
-  [$flop findITerm SE] connect [$block findNet $scan_enable]
   set output_b [dict get $pins_of $name QN]
   [$flop findITerm QN] connect [new_net revb_$output_b]
+  if {$netlist_only} {
+    record "new register [$flop getName]: $master_name, clock net $leaf"
+    lappend added_registers [$flop getName]
+    continue
+  }
+  set scan_enable [unique [lmap inst $siblings {[net_of $inst SE] getName}] "scan enable of the registers beside $name"]
+  [$flop findITerm SE] connect [$block findNet $scan_enable]
 
   # The chain goes on after the last of a run of its siblings. A chain that holds a register of another
   # clock would break shift, so the whole chain is traced and checked.
@@ -571,7 +580,9 @@ while {[llength $worklist]} {
 global_connect
 set changes [compare $before]
 set added [dict get $changes added]
-seed_new_cells $added
+if {!$netlist_only} {
+  seed_new_cells $added
+}
 
 record "cells added: [llength $added]"
 set masters [dict create]
@@ -592,8 +603,11 @@ if {[llength $changed_start]} {
   error "start cells other than the swept ones changed: [lrange $changed_start 0 9]"
 }
 
-estimate_parasitics -placement
-report_slack "patch, new cells unlegalized"
-
-write_db $revb_db/3_patch.odb
+if {$netlist_only} {
+  write_verilog $revb_db/$::env(DESIGN_NAME).v
+} else {
+  estimate_parasitics -placement
+  report_slack "patch, new cells unlegalized"
+  write_db $revb_db/3_patch.odb
+}
 record_run_time
