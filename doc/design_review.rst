@@ -6,8 +6,9 @@ The plan was reviewed by working concrete cases through it step by step, against
 and the sign-off limits. Each failing case below was fixed in the plan, or is kept with the reason
 for no change. Cases R1 to R12 were found in the plan as first written, S1 to S6 in the plan
 after those fixes, E1 to E6 in the plan of the kit-update ECO, after the frozen design's first
-sign-off, and P1 to P8 in the plan for the releases after 1.0 (the clock tree at the slow corner
-and the 900 MHz speed grade). A bench run is named by its plusargs, a protocol model by its name in
+sign-off, P1 to P8 in the plan for the releases after 1.0 (the clock tree at the slow corner
+and the 900 MHz speed grade), and B1 to B8 in the plan of revision B, the 48-bit address check made
+by functional ECO. A bench run is named by its plusargs, a protocol model by its name in
 *Boaster-ATC Protocol Models*, and a synthesis or layout result by its record in runs/.
 
 .. list-table::
@@ -275,3 +276,68 @@ and the 900 MHz speed grade). A bench run is named by its plusargs, a protocol m
      - Ideas are judged at placement and confirmed at global route after the tree.
      - The record *900 MHz speed grade*: the two paths at placement, after global route and in the
        final layout. In run 33 neither was overstated at placement.
+   * - B1
+     - Put in the chain nearest to it, the ``clk`` flop CTRL[5] can land on chain 7, the
+       ``apb_pclk`` chain, after ``u_apb_slave.request_wdata[5]``. In shift at FF ``apb_pclk``
+       reaches its flops about 100 ps before ``clk`` reaches CTRL[5] behind its gate, so CTRL[5]
+       takes the bit shifted in on the same edge. The shift constraints drop hold between the clocks
+       and the scan simulation toggles both at once, so nothing would catch it.
+     - serious
+     - CTRL[5] joins the ``clk`` chain of the other CTRL flops, directly after one of them on the
+       CTRL gate's leaf net. The scan trace refuses a chain whose flops hang on more than one clock
+       port.
+     - ``make revb-scan-trace``, ``make revb-scan-mixed-bad`` (CTRL[5] moved after
+       ``request_wdata[5]`` on chain 7), scan shift through every chain of revision B, hold at FF in
+       shift in its sign-off
+   * - B2
+     - The plan went from legalization to routing with no repair. The new scan hop sees the skew
+       between branches and 10 ps of hold uncertainty, and the rebuilt read data cone carries
+       unrepaired synthesis cells.
+     - serious
+     - The kit-update ECO's stages, limited to the new cells and nets: electrical repair, hold at
+       FF in both modes with the 5 ps margin, setup at SS, extraction with the raised rules, and
+       one more repair if needed.
+     - Revision B's sign-off (slack and electrical in both modes), and the slack after each stage in
+       the record *Revision B*
+   * - B3
+     - The bench's addresses never reach the 48-bit boundary, so a check of va[63:48] against zero,
+       or one that takes va[48] as the sign bit, would pass every test.
+     - serious
+     - Directed tests with typed-in outcomes at the boundary, written from the interface apart
+       from the RTL patch.
+     - ``+test=registers +then=check48``, which both wrong checks fail; mutants of revision B's RTL
+   * - B4
+     - Tying the new value to the cycle in which the register bank performs the write, which no
+       port shows, reports a request accepted shortly before PREADY, or cancelled and sent again
+       after the write, as a false error, or leaves it untested.
+     - serious
+     - The rule is stated at the ports: accepted after the write's PREADY, new value; left before
+       its PSEL, old value; any other, either. The reference model accepts both in that window.
+     - ``+test=full +then=toggle48``
+   * - B5
+     - The kit-update ECO's keep list fails on revision B, whose logic changes and whose tree gains
+       a sink, and "non-equivalent points at the changed registers only" cannot fail on a wrong cone
+       inside those registers, such as an inverted select.
+     - minor
+     - ``[frozen]`` keeps ports, pins, pin order, outline and the clock tree, with the new flop
+       excepted. A copy of the final netlist with CTRL[5] read as 0 is proved equal to revision A's
+       RTL except for the read data bits that the ID changes.
+     - ``make revb-equivalence``, ``make revb-equivalence-bad`` (the select inverted), and the
+       sign-off's ``frozen`` check
+   * - B6
+     - Run 32's database is filled, so with every start cell locked no site is free for a new cell.
+     - minor
+     - The filler is removed first and placed again at the end.
+     - ``make revb-placement`` and the sign-off's placement check
+   * - B7
+     - A parked request that needs W or X after CTRL[5] is set still sends a new Translation
+       Request for an address above 48 bits, and can end with cause 4.
+     - minor
+     - The interface states it as a case where requests meet, and the model allows it.
+     - ``+test=upgrade +then=park48``
+   * - B8
+     - CTRL writes in the bench restore the reset value, and would clear bit 5 in the middle of a
+       run with it set.
+     - minor
+     - A CTRL write that must keep bit 5 is an allowed and listed change of a bench line.
+     - The record *Revision B* (seven lines of ``reset_clk`` and ``reset_apb``)

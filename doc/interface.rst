@@ -731,6 +731,10 @@ the ports in this form:
 - any other request may be judged by either value, and a request that is cancelled and sent again
   inside the block is judged at its last pass.
 
+A CTRL write that ``apb_presetn`` cuts may or may not have taken effect (section Resets at the ports),
+so until the next CTRL write completes a request may be judged by either value. A ``clk`` reset
+clears CTRL[5] with the other registers.
+
 Replays of parked requests, Translation Completions and invalidations never read CTRL[5], and a
 CTRL write changes no cache word or tracker entry. The check comes before the cache, so with CTRL[5]
 set a request to a cached page above 48 bits (canonical in 57 bits but not in 48) faults with cause

@@ -337,3 +337,15 @@ testbench test in the run given.
        enable taken when it left the queue.
      - both fill and clear ordering rules
      - ``+test=invalidate``
+   * - 14
+     - Revision B. A write of P, a page above 48 bits, allocates an entry with
+       CTRL[5] clear. CTRL[5] is set, and a read of P from the other engine
+       moves into L3 in the next cycle. It must fault with cause 1 without
+       joining the entry, and the write leaves with the completion.
+     - the noncanonical flag decided ahead of the entry search
+     - ``+test=upgrade +then=park48``
+   * - 15
+     - Revision B. A read of P parks, its completion arrives, and CTRL[5] is
+       set before the replay. The replay must leave translated.
+     - replays that do not read CTRL[5]
+     - ``+test=upgrade +then=park48``

@@ -1219,3 +1219,65 @@ lacks, still sends a new Translation Request for the page, as in revision A, and
 was changed. It passes with the order rule for one page restated to except a fault with cause 1, and
 without that exception it fails in the first case (*Boaster-ATC Protocol Models*, section Revision
 B).
+
+ECO
+---
+
+Revision B is made as a functional ECO on the kit-update database of release 1.1 (run 32), the
+database that goes to the top. The frozen RTL, testbench, models and scripts stay as they are, and the
+frozen layout, its kit-update ECO and the 900 MHz grade stay revision A and keep building. The
+patches to the RTL, the reference model, the testbench and the pipeline model are in ``eco/revb/``,
+and ``make revb-source`` applies them to copies in ``build/revb/source`` without fuzz. ``make
+revb-eco`` runs the stages below, each a script in ``eco/revb/`` that saves a database in
+``build/revb/eco`` and writes its figures, slack at SS and FF in both modes among them, to
+``build/revb/reports``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - synthesis
+     - revision B's RTL on the kit update: the raised layer RC, and BUFx2 and BUFx3 on the dont-use
+       list besides the xp drives, so no cell of either reading of the ban
+   * - compare
+     - the registers of the revision A and B netlists paired by name; every register whose next
+       state differs is listed, and holding those registers' data in both must leave the netlists
+       equal, so the list is complete. It names CTRL[5] (new), the noncanonical flag and the
+       ``clk``-side APB read data bits 0, 1 and 5
+   * - patch
+     - removes the filler of run 32, creates the CTRL[5] scan flop with the master of the other CTRL
+       flops on the leaf net of the CTRL clock gate and on their scan enable, and puts it in the
+       ``clk`` chain directly after CTRL[3]; copies the fan-in cones of the changed registers from
+       revision B's netlist (a start net that takes more than two new pins gets a BUFx4, so that its
+       old paths keep their load), connects their data pins, and sweeps the cells of revision A that
+       then drive nothing
+   * - place
+     - places the new cells where their pins pull them and legalizes with every start cell locked
+   * - global route
+     - removes the wires of every net whose pins changed and routes them incrementally
+   * - repair
+     - slew, capacitance and fanout, hold at FF in both modes with the 5 ps margin, and setup at
+       SS, with every start cell, every start net that the patch left alone and every clock net
+       held, so repair only adds or sizes new cells
+   * - detailed route
+     - routes the changed nets incrementally, with no violation left
+   * - check
+     - extracts with the raised rules and checks setup at SS, hold at FF and the electrical limits
+       in both modes; a failure gets one more repair round and a second check
+   * - finish
+     - fills, and compares pins, macros, taps, locks and the clock tree with run 32, where the only
+       change allowed is the new flop on the CTRL leaf net
+
+The CTRL[5] flop must not join the ``apb_pclk`` chain. In shift at FF, ``apb_pclk`` reaches its
+flops about 100 ps before ``clk`` reaches the CTRL flops behind their gate, so a ``clk`` flop after
+an ``apb_pclk`` flop would take the bit shifted in on the same edge. The scan trace refuses a chain
+whose flops hang on more than one clock port.
+
+The sign-off compares the final netlist with revision A's synthesized netlist to which the same patch
+is applied (``make revb-synth-patched``). A netlist synthesized anew from revision B's RTL has the same
+function, but every cone in it is built afresh, and against the layout's parity trees of L2 the
+sign-off's prover leaves two registers undecided. The patched netlist is proved equal to revision B's
+RTL by the equivalence check (``make revb-synth-equivalence``), and the final netlist is too (``make
+revb-final-equivalence``).

@@ -5,8 +5,8 @@ One row per layout run that decided something. Slack is the worst at the slow co
 fast corner (hold) as the sign-off run or the named stage reports it; overflow is the global router's
 count of gcell edges over their adjusted capacity, first pass and final; DRC is the router's count and
 the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 31 is the frozen layout of
-record and run 32 its ECO (runs 24 and 26 were those of release 1.0), and run 33 is the 900 MHz
-grade. For an ECO run the overflow
+record and run 32 its ECO (runs 24 and 26 were those of release 1.0), run 33 is the 900 MHz
+grade, and run 35 is revision B, a functional ECO of run 32. For an ECO run the overflow
 is what its incremental global route reads from the frozen database.
 
 .. list-table::
@@ -293,6 +293,26 @@ is what its incremental global route reads from the frozen database.
      - 0, 0
      - die 31,316 um2, cells 10,051 um2, 60.7%
      - *900 MHz speed grade*
+   * - 34
+     - revision B, functional ECO of run 32 to GDS; sign-off could not read the netlist (a leaf
+       buffer named like its net)
+     - +107.7 ps (stage check, raised rules)
+     - 0
+     - +6.1 ps (stage check)
+     - 16 read from the database
+     - 0, not run
+     - die 31,316 um2, 145 cells added, 35 removed
+     - *Revision B*
+   * - 35
+     - revision B to GDS, whole sign-off (a first partial run left equiv undecided on two parity
+       registers against the resynthesized netlist; passed against the patched one)
+     - +115.0 ps (raised rules)
+     - 0
+     - +6.06 ps (fast)
+     - 16 read from the database
+     - 0, 0
+     - die 31,316 um2, cells 10,006 um2, 60.5%
+     - *Revision B*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the
 figures of the recorded sign-off run, against which each later run is compared.
