@@ -15,8 +15,12 @@ dict for {name cell} [read_start] {
     continue
   }
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y]
-      || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne $status} {
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne $status} {
+    lappend changed "cell $name"
+  } elseif {[[$inst getMaster] getName] ne $master
+      && !([dict exists $resized_cells $name] && [[$inst getMaster] getName] eq [string map {BUFx3_ BUFx4_} $master])} {
+    lappend changed "cell $name"
+  } elseif {([$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient) && ![dict exists $free_cells $name]} {
     lappend changed "cell $name"
   }
 }
@@ -79,18 +83,17 @@ dict for {leaf sinks} $new_sinks {
   record "clock net $leaf gains [join [lmap sink $sinks {join $sink /}] {, }]"
 }
 
-# no banned cell, and no BUFx3 of the change's own
-set bufx3_own 0
-set start [read_start]
+# no cell of either reading of the ban
+set bufx3 0
 foreach inst [$block getInsts] {
-  if {[string match BUFx3_* [[$inst getMaster] getName]] && ![dict exists $start [$inst getName]]} {
-    incr bufx3_own
+  if {[string match BUFx3_* [[$inst getMaster] getName]]} {
+    incr bufx3
   }
 }
 set left [banned_instances]
-record "banned instances: [tcl::mathop::+ 0 {*}[dict values $left]], BUFx3 cells of the change: $bufx3_own"
-if {[dict size $left] || $bufx3_own} {
-  error "banned cells are left in the layout: $left"
+record "banned instances: [tcl::mathop::+ 0 {*}[dict values $left]], BUFx3: $bufx3"
+if {[dict size $left] || $bufx3} {
+  error "banned cells are left in the layout: $left, BUFx3 $bufx3"
 }
 report_new_cells "revision B"
 record "start cells swept: [llength $removed_cells]"

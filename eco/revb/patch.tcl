@@ -576,6 +576,82 @@ while {[llength $worklist]} {
   lappend worklist {*}$inputs
 }
 
+# the other reading of the ban
+# Where only the buffers count, BUFx3 is banned too, so each becomes the BUFx4 of its Vt on the same
+# origin, one site wider. A logic neighbour that it then overlaps is freed to move. Where the overlap is
+# with a register, a clock cell, a tap, a fixed cell, another resized cell or the row's end, the resized
+# cell moves instead, so that no clock net is rerouted for a neighbour.
+set resized {}
+set free {}
+if {!$netlist_only} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUFx3_* $master]} {
+      replace_cell [$inst getName] [string map {BUFx3_ BUFx4_} $master]
+      lappend resized $inst
+    }
+  }
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [[$inst getMaster] getType] ne "BLOCK"} {
+      set box [$inst getBBox]
+      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set resized_names [dict create]
+  foreach inst $resized {
+    dict set resized_names [$inst getName] 1
+  }
+  set moved_resized 0
+  foreach inst $resized {
+    set box [$inst getBBox]
+    set low [$box xMin]
+    set high [$box xMax]
+    set blocked 1
+    foreach span [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}] {
+      if {$low >= [lindex $span 0] && $high <= [lindex $span 1]} {
+        set blocked 0
+      }
+    }
+    set neighbours {}
+    foreach entry [dict get $by_row [$box yMin]] {
+      lassign $entry other_low other_high other
+      if {$other eq $inst || $other_high <= $low || $other_low >= $high} {
+        continue
+      }
+      set other_master [[$other getMaster] getName]
+      if {[dict exists $resized_names [$other getName]] || [is_register_master $other_master]
+          || [is_clocked $other] || [string match TAPCELL* $other_master]
+          || [$other getPlacementStatus] ni {PLACED}} {
+        set blocked 1
+      } else {
+        lappend neighbours [$other getName]
+      }
+    }
+    if {$blocked} {
+      lappend free [$inst getName]
+      incr moved_resized
+    } else {
+      lappend free {*}$neighbours
+    }
+  }
+  set free [lsort -unique $free]
+  write_nets $revb_db/resized_cells.txt [lmap inst $resized {$inst getName}]
+  write_nets $revb_db/free_cells.txt $free
+  set resized_cells $resized_names
+  set free_cells [dict create]
+  foreach name $free {
+    dict set free_cells $name 1
+  }
+  set kept [expr {[llength $resized] - $moved_resized}]
+  record "BUFx3 resized to BUFx4: [llength $resized], $kept on their origin; start cells freed to move: [llength $free]"
+}
+
 # every new cell stands where its connections pull it, and is legalized in the next stage
 global_connect
 set changes [compare $before]

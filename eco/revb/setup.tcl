@@ -57,7 +57,7 @@ proc new_cells {} {
 proc legalize_new {max_displacement} {
   set start [read_start]
   foreach inst [$::block getInsts] {
-    if {[dict exists $start [$inst getName]]} {
+    if {[dict exists $start [$inst getName]] && ![dict exists $::free_cells [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -83,14 +83,31 @@ proc start_cells_changed {} {
       }
       continue
     }
-    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+    if {[[$inst getMaster] getName] ne $master && ![dict exists $::resized_cells $name]} {
+      lappend changed $name
+    } elseif {([$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient)
+        && ![dict exists $::free_cells $name]} {
       lappend changed $name
     }
   }
   return $changed
 }
 
+proc read_set {path} {
+  set names [dict create]
+  if {[file exists $path]} {
+    foreach name [read_list $path] {
+      dict set names $name 1
+    }
+  }
+  return $names
+}
+
 set removed_cells [expr {[file exists $revb_db/removed_cells.txt] ? [read_list $revb_db/removed_cells.txt] : {}}]
+
+# start cells that the patch resized from BUFx3, and those that legalization may move
+set resized_cells [read_set $revb_db/resized_cells.txt]
+set free_cells [read_set $revb_db/free_cells.txt]
 
 proc report_new_cells {label} {
   set masters [dict create]
