@@ -11,13 +11,14 @@ include flow/views.mk
 include eco/checks.mk
 include scripts/clock_slew.mk
 include eco/revb/model.mk
+include eco/revb/checks.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml
 SIGNOFF_ECO_CONFIG := signoff/boaster_atc_eco.toml
 SIGNOFF_REVB_CONFIG := signoff/boaster_atc_revb.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all lint bench ci ci-function ci-early ci-eco ci-revb signoff own-checks slvt-final eco-checks
+.PHONY: all lint bench ci ci-function ci-early ci-eco ci-revb signoff revision-b-checks own-checks slvt-final eco-checks
 
 all: layout
 
@@ -50,16 +51,28 @@ ci-revb: revb-source
 	signoff validate $(SIGNOFF_REVB_CONFIG)
 	signoff run $(SIGNOFF_REVB_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_revb
 
-# the whole sign-off of the three databases from a clean checkout, frozen, ECO and 900 MHz grade, then
-# the project's own checks on each layout; every part runs
-signoff: layout eco grade-layout views
+# the whole sign-off of the four databases from a clean checkout, frozen, ECO, 900 MHz grade and
+# revision B, then the project's own checks on each layout; every part runs
+signoff: layout eco grade-layout revb-eco revb-source views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_REVB_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory revision-b-checks || status=1; \
+	exit $$status
+
+# revision B's own checks on its layout, the register comparison's failing inputs, the proofs of its
+# reference and final netlists against its RTL, and its copy of the pipeline model
+revision-b-checks:
+	status=0; \
+	for target in revb-checks revb-compare-bad revb-synth-equivalence revb-final-equivalence model-revb \
+	  model-revb-bad; do \
+	  $(MAKE) --no-print-directory $$target || { echo "revision B check $$target failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # targets of the specification that the sign-off command does not measure

@@ -42,6 +42,10 @@ liberty_names_itself = for lib in $(1)/boaster_atc_*_*.lib; do \
 VIEWS_900MHZ_DEF ?= $(grade_results)/6_final.def
 VIEWS_900MHZ_GDS ?= $(grade_results)/6_final.gds
 
+# revision B is an ECO on the eco layout and is extracted as the eco is
+VIEWS_REVB_DEF ?= build/revb/results/revb_final.def
+VIEWS_REVB_GDS ?= build/revb/results/revb_final.gds
+
 # hand-off of one database: $(1) name, $(2) DEF, $(3) GDS, $(4) layer RC, $(5) extraction rules, $(6) the
 # constraints of each mode as constraints/NAME_MODE.sdc, by NAME
 # The first session writes the SPEF that the later ones read, so func at SS comes first.
@@ -69,13 +73,16 @@ define write_views
 	done
 endef
 
-.PHONY: views views-frozen views-eco views-900mhz views-check-bad
+.PHONY: views views-frozen views-eco views-900mhz views-revb views-check-bad
 
-# The three hand-offs. The eco keeps the outline and pins, and the 900 MHz grade keeps them from the
-# 850 MHz layout, so the abstracts may differ in obstructions only.
-views: views-frozen views-eco views-900mhz
+# The four hand-offs. The eco keeps the outline and pins, the 900 MHz grade keeps them from the 850 MHz
+# layout and revision B from the eco, so the abstracts may differ in obstructions only. The comparison
+# must then refuse an abstract with one pin moved.
+views: views-frozen views-eco views-900mhz views-revb
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/eco/boaster_atc.lef
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/900mhz/boaster_atc.lef
+	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/eco/boaster_atc.lef $(VIEWS_OUT)/revb/boaster_atc.lef
+	$(MAKE) --no-print-directory views-check-bad
 
 views-frozen: $(VIEWS_FROZEN_GDS) $(VIEWS_FROZEN_DEF) flow/views.tcl
 	$(call write_views,frozen,$(VIEWS_FROZEN_DEF),$(VIEWS_FROZEN_GDS),$(VIEWS_FROZEN_RC),$(VIEWS_FROZEN_RULES),boaster_atc)
@@ -85,6 +92,9 @@ views-eco: $(VIEWS_ECO_GDS) $(VIEWS_ECO_DEF) $(KIT_UPDATE)/banned_cells.txt flow
 
 views-900mhz: $(VIEWS_900MHZ_GDS) $(VIEWS_900MHZ_DEF) $(KIT_UPDATE)/banned_cells.txt flow/views.tcl
 	$(call write_views,900mhz,$(VIEWS_900MHZ_DEF),$(VIEWS_900MHZ_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES),boaster_atc_900mhz)
+
+views-revb: $(VIEWS_REVB_GDS) $(VIEWS_REVB_DEF) $(KIT_UPDATE)/banned_cells.txt flow/views.tcl
+	$(call write_views,revb,$(VIEWS_REVB_DEF),$(VIEWS_REVB_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES),boaster_atc)
 
 # Bad inputs, each of which must be refused: a copy of the frozen abstract with one pin moved, the
 # constraints of each mode as read, a written SDC less its derates, and a slow view under a fast name.

@@ -1,11 +1,16 @@
 #!/usr/bin/env tclsh
-set least 0.95
-
-if {[llength $argv] != 3} {
-  puts stderr "usage: placement_kept.tcl BANNED_CELLS.txt FROZEN.def ECO.def"
+if {[llength $argv] ni {3 4}} {
+  puts stderr "usage: placement_kept.tcl BANNED_CELLS.txt FROZEN.def ECO.def \[LEAST_SHARE\]"
   exit 2
 }
-lassign $argv listing frozen_def eco_def
+lassign $argv listing frozen_def eco_def least
+if {$least eq {}} {
+  set least 0.95
+}
+if {![string is double -strict $least] || $least <= 0 || $least > 1} {
+  puts stderr "the least share $least is not a fraction"
+  exit 2
+}
 
 proc fail {message} {
   puts "FAIL $message"

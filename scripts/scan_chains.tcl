@@ -12,7 +12,14 @@ close $file
 regsub -all {//[^\n]*} $text {} text
 regsub -all {/\*.*?\*/} $text {} text
 
-# drivers by net: scan flops, buffers and inverters, and other cells for the messages
+# input ports, where the clocks are traced to
+foreach {-> ports} [regexp -all -inline {\minput\s+(?:\[\s*\d+\s*:\s*\d+\s*\]\s*)?([^;]+);} $text] {
+  foreach port [split $ports ,] {
+    set input_port([string trim $port]) 1
+  }
+}
+
+# drivers by net: scan flops, buffers and inverters, clock gates, and other cells for the messages
 set flops {}
 set statements 0
 foreach statement [split $text ";"] {
@@ -27,7 +34,7 @@ foreach statement [split $text ";"] {
   foreach {-> pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $body] {
     dict set pins $pin $net
   }
-  foreach pin {SI QN Y A} {
+  foreach pin {SI QN Y A CLK GCLK} {
     if {![dict exists $pins $pin]} {
       dict set pins $pin ""
     }
@@ -35,9 +42,12 @@ foreach statement [split $text ";"] {
   if {[regexp {^SDFH} $master]} {
     lappend flops $name
     set scan_input($name) [dict get $pins SI]
+    set clock_input($name) [dict get $pins CLK]
     set flop_of([dict get $pins QN]) $name
   } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
     set buffer_of([dict get $pins Y]) [list $name [string match *INV* $master] [dict get $pins A]]
+  } elseif {[regexp {^ICG} $master]} {
+    set gate_of([dict get $pins GCLK]) [list $name [dict get $pins CLK]]
   } else {
     foreach pin {Y Q QN GCLK CON SN H L} {
       if {[dict exists $pins $pin]} {
@@ -79,6 +89,27 @@ proc trace_back {net} {
   return [list broken "a loop of buffers" $inversions]
 }
 
+# the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {net} {
+  for {set step 0} {$step < 1000} {incr step} {
+    if {[info exists ::input_port($net)]} {
+      return [list port $net]
+    }
+    if {[info exists ::buffer_of($net)]} {
+      set net [lindex $::buffer_of($net) 2]
+    } elseif {[info exists ::gate_of($net)]} {
+      set net [lindex $::gate_of($net) 1]
+    } elseif {$net eq ""} {
+      return [list broken "unconnected"]
+    } elseif {[info exists ::other_of($net)]} {
+      return [list broken "driven by $::other_of($net)"]
+    } else {
+      return [list broken "driven by nothing ($net)"]
+    }
+  }
+  return [list broken "a loop of buffers"]
+}
+
 # each chain from its scan output back to its scan input
 set failures {}
 set total 0
@@ -115,8 +146,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$kind ne "port"} {
     continue
   }
+  # every flop of a chain must hang on one clock port, or the chain cannot shift
+  set clocks [dict create]
+  foreach flop $order {
+    lassign [clock_port $clock_input($flop)] kind clock
+    if {$kind ne "port"} {
+      lappend failures "the clock of $flop in chain $chain is $clock"
+      continue
+    }
+    dict lappend clocks $clock $flop
+  }
+  if {[dict size $clocks] > 1} {
+    set counts {}
+    set fewest {}
+    dict for {clock members} $clocks {
+      lappend counts "[llength $members] on $clock"
+      if {$fewest eq {} || [llength $members] < [llength [dict get $clocks $fewest]]} {
+        set fewest $clock
+      }
+    }
+    set named [dict get $clocks $fewest]
+    set more [expr {[llength $named] > 10 ? " and [expr {[llength $named] - 10}] more" : ""}]
+    lappend failures "chain $chain mixes clocks ([join $counts {, }]): on $fewest [join [lrange $named 0 9] {, }]$more"
+  }
   set invert [expr {$inverted % 2}]
-  puts [format "chain %d: %5d flops, scan_out %s" $chain $stages [expr {$invert ? "inverted" : "true"}]]
+  puts [format "chain %d: %5d flops, scan_out %s, clock %s" $chain $stages [expr {$invert ? "inverted" : "true"}] \
+    [join [dict keys $clocks] " and "]]
   lappend arguments "+chain${chain}_length=$stages" "+chain${chain}_invert=$invert"
   lappend listing [concat $chain $order]
   incr total $stages
