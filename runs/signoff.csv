@@ -46,16 +46,16 @@ boaster_atc_eco,timed_endpoints,72129
 boaster_atc_eco,wire_length_um,662000
 boaster_atc_revb,bench_hit_latency_cycles,5
 boaster_atc_revb,bench_hit_lookups_pct,100
-boaster_atc_revb,cell_area_um2,10006.2
+boaster_atc_revb,cell_area_um2,10015.7
 boaster_atc_revb,core_area_um2,28289.2
 boaster_atc_revb,die_area_um2,31315.8
 boaster_atc_revb,excepted_endpoints,30042
 boaster_atc_revb,exceptions,15
-boaster_atc_revb,hold_slack_ns,0.006056
+boaster_atc_revb,hold_slack_ns,0.006055
 boaster_atc_revb,max_delays_ns,1.176
 boaster_atc_revb,period_ns,1.176
-boaster_atc_revb,power_mw,57.139
-boaster_atc_revb,setup_slack_ns,0.114978
+boaster_atc_revb,power_mw,57.1441
+boaster_atc_revb,setup_slack_ns,0.115473
 boaster_atc_revb,synth_cells,48254
 boaster_atc_revb,timed_endpoints,72134
-boaster_atc_revb,wire_length_um,663279
+boaster_atc_revb,wire_length_um,663658
