@@ -6,7 +6,7 @@ fast corner (hold) as the sign-off run or the named stage reports it; overflow i
 count of gcell edges over their adjusted capacity, first pass and final; DRC is the router's count and
 the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 31 is the frozen layout of
 record and run 32 its ECO (runs 24 and 26 were those of release 1.0), run 33 is the 900 MHz
-grade, and run 35 is revision B, a functional ECO of run 32. For an ECO run the overflow
+grade, and run 36 is revision B, a functional ECO of run 32. For an ECO run the overflow
 is what its incremental global route reads from the frozen database.
 
 .. list-table::
@@ -305,13 +305,23 @@ is what its incremental global route reads from the frozen database.
      - *Revision B*
    * - 35
      - revision B to GDS, whole sign-off (a first partial run left equiv undecided on two parity
-       registers against the resynthesized netlist; passed against the patched one)
+       registers against the resynthesized netlist; passed against the patched one); refused by
+       its own check for keeping 574 BUFx3
      - +115.0 ps (raised rules)
      - 0
      - +6.06 ps (fast)
      - 16 read from the database
      - 0, 0
      - die 31,316 um2, cells 10,006 um2, 60.5%
+     - *Revision B*
+   * - 36
+     - revision B with run 32's 574 BUFx3 resized to BUFx4, whole sign-off
+     - +115.5 ps (raised rules)
+     - 0
+     - +6.06 ps (fast)
+     - 16 read from the database
+     - 0, 0
+     - die 31,316 um2, cells 10,016 um2, 60.5%
      - *Revision B*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the

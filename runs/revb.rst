@@ -1,11 +1,12 @@
 Revision B
 ==========
 
-Runs 34 and 35 made revision B (*Boaster-ATC Specification*, section Revision B) as a functional
-ECO on run 32's final database with ``make revb-eco`` at 8 threads. The whole ECO, from the synthesis
+Runs 34 to 36 made revision B (*Boaster-ATC Specification*, section Revision B) as a functional
+ECO on run 32's final database with ``make revb-eco`` at 8 threads. Run 36 is the database of
+record. The whole ECO, from the synthesis
 of the patched RTL to the merged GDS, takes about 3.5 minutes, and two runs from the same inputs gave
-the same DEF byte for byte. Run 35's sign-off is ``build/signoff/boaster_atc_revb``
-(``signoff run signoff/boaster_atc_revb.toml --record``), with an excerpt in ``signoff_revb35.txt``.
+the same DEF byte for byte. Run 36's sign-off is ``build/signoff/boaster_atc_revb``
+(``signoff run signoff/boaster_atc_revb.toml --record``), with an excerpt in ``signoff_revb36.txt``.
 
 The change
 ----------
@@ -29,7 +30,15 @@ on the ``l3_match`` path from ``l2_request[47]``, whose flop went from 2 to 8 lo
 that takes more than two new pins now gets one BUFx4 in front of them (14 nets), and the stage's
 worst slack came back to 107.7 ps.
 
-.. list-table:: Stages of run 35, the stage's own timing under the raised RC (ps)
+Run 36 also resizes run 32's 574 BUFx3, which the reading of the kit update's buffer clause that
+counts only the buffers bans. Run 35 kept them, as run 32 did, and revision B's own check of both
+readings refused it (``banned instances: 574``). Each BUFx3 becomes the BUFx4 of its Vt on the same
+origin, one site wider. A logic neighbour that it then overlaps is freed to move; where the overlap
+is with a register, a clock cell, a tap or another resized cell, the resized cell moves instead.
+504 kept their origin, 212 start cells were freed and 202 of them moved in legalization, and every
+other start cell stayed locked.
+
+.. list-table:: Stages of run 36, the stage's own timing under the raised RC (ps)
    :header-rows: 1
    :widths: 28 12 12 12 12 24
 
@@ -40,50 +49,53 @@ worst slack came back to 107.7 ps.
      - Hold FF, shift
      - Change
    * - patch, new cells not yet legal
-     - 51.6
+     - 54.6
      - 6.1
-     - 289.7
+     - 290.5
      - 6.1
-     - 144 cells added (129 cone cells, 14 BUFx4, 1 flop), 35 removed, 233 nets
+     - 144 cells added (129 cone cells, 14 BUFx4, 1 flop), 35 removed, 574 BUFx3 resized, 1,306
+       nets
    * - place
-     - 51.6
+     - 54.6
      - 6.1
-     - 289.6
+     - 290.4
      - 6.1
-     - 144 legalized, 0.66 um on average, 15.55 um at most; no start cell moved
+     - 144 new cells legalized; 202 of the 212 freed start cells moved, no other
    * - global route
-     - 70.7
+     - 69.2
      - 6.3
-     - 277.6
+     - 279.2
      - 6.3
-     - 233 nets routed again, 89 of them with old wires
+     - 1,744 nets routed again
    * - repair
-     - 70.7
+     - 69.2
      - 6.3
-     - 277.6
+     - 279.2
      - 6.3
-     - 1 BUFx4 (hold); no start cell or held net changed
+     - 12 cells added; no start cell or held net changed
    * - detailed route
-     - 107.9
+     - 108.2
      - 6.1
-     - 271.5
+     - 278.2
      - 6.1
      - 0 router violations
    * - check, extracted with the raised rules
-     - 107.9
+     - 108.2
      - 6.1
-     - 271.5
+     - 278.2
      - 6.1
      - passed, so no second repair round
    * - finish, filled
-     - 107.7
+     - 108.0
      - 6.1
-     - 271.1
+     - 277.8
      - 6.1
-     - 0 banned cells; pins, macros, taps and 2,022 clock nets as in run 32 but for the new sink
+     - 0 banned cells and 0 BUFx3; pins, macros, taps and 2,022 clock nets as in run 32 but for
+       the new sink
 
-The electrical counts were zero after every stage. Repair held 62,052 start cells and 60,589 start
-and clock nets, and a check afterwards found none changed. The incremental global route reads 16
+The electrical counts were zero after every stage. Repair held 62,052 start cells and 59,078 start
+and clock nets, and a check afterwards found none changed. Run 35, without the resize, had the
+same stages with 233 changed nets and +107.7 ps at SS after finish. The incremental global route reads 16
 tracks over capacity from the database, which it leaves; detailed routing is clean.
 
 Sign-off
@@ -94,7 +106,8 @@ Run 34's sign-off could not read the final netlist::
     ERROR: Cannot add cell `\revb_leaf__000276_' because a signal with the same name was already created
 
 The leaf buffers carried the names of their output nets. They are now named
-``revb_leaf_buffer_NET`` (run 35, the same layout otherwise).
+``revb_leaf_buffer_NET`` (run 35, the same layout otherwise). The four-state simulation of run 34's
+netlist had also ended on a simulator warning about those names after every bench passed.
 
 Run 35's first sign-off, of the layout, timing and deck groups, passed every check but one::
 
@@ -109,34 +122,38 @@ its recorded choices, gave 3,577 cells, and with the kit's RC and revision A's s
 so no synthesis setting keeps those cones. ``make revb-synth-patched`` now applies the layout's patch,
 without placement or scan, to revision A's synthesized netlist, which is ``files.synth``. The
 equivalence check proves it equal to revision B's RTL, and the final netlist too. With it the whole
-sign-off gave SIGNOFF PASS, 29 checks (antenna, rebuilt, levels, faults and record not applicable;
-the record row was written by this run).
+sign-off of run 35 gave SIGNOFF PASS, 29 checks. Run 36, with the BUFx3 resized, gave SIGNOFF PASS,
+29 checks too (antenna, rebuilt, levels, faults and record not applicable; the record row was
+written by that run).
 
-.. list-table:: Revision B (run 35) against the kit-update ECO (run 32), sign-off figures
+.. list-table:: Revision B (run 36) against the kit-update ECO (run 32), sign-off figures
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Run 32
-     - Run 35
+     - Run 36
    * - setup at SS, raised rules
      - +120.9 ps
-     - +115.0 ps
+     - +115.5 ps
    * - hold at FF
      - +6.05 ps
      - +6.06 ps
    * - placed cells / cell area
      - 59,032 / 9,997 um2
-     - 59,142 / 10,006 um2
+     - 59,153 / 10,016 um2
    * - utilization
      - 60.5%
      - 60.5%
    * - cells added, removed, resized, moved
      - (start)
-     - 145, 35, 0, 0
+     - 156, 35, 574, 202
    * - nets rerouted
      - (start)
-     - 503
+     - 3,391
+   * - BUFx3 / banned instances
+     - 574 / 0
+     - 0 / 0
    * - power on the workload (estimate)
      - 57.14 mW
      - 57.14 mW
@@ -145,16 +162,18 @@ the record row was written by this run).
      - 2.55%
    * - clock latency / skew at SS
      - 278.5 / 45.0 ps
-     - 278.6 / 45.1 ps
+     - 278.9 / 45.0 ps
    * - wire length
      - 661,894 um
-     - 663,279 um
+     - 663,658 um
    * - DRC, router and deck
      - 0 and 0
      - 0 and 0
 
-The sign-off counts the same 145 added cells (144 from the patch, 1 from repair) and 503 rerouted
-nets against the stages' 233, since it also counts nets whose wires the router moved to make way.
+The sign-off counts 156 added cells (144 from the patch, 12 from repair) and 3,391 rerouted nets
+against the stages' 1,744, since it also counts nets whose wires the router moved to make way. The
+project's own placement check keeps 99.70% of run 32's logic cells in place (142 moved, 35 removed,
+the 574 BUFx3 left out of the count as banned) and counts 3,200 nets whose segments changed.
 
 Unchecked or open
 -----------------
