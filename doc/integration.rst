@@ -161,10 +161,12 @@ and are estimates.
 Databases
 =========
 
-Three databases are handed off. The frozen layout and the ECO have the same outline, pins, pin
+Four databases are handed off. The frozen layout and the ECO have the same outline, pins, pin
 order, macros, taps and clock tree, and the same logic function, proved equal to the frozen
 synthesized netlist. The 900 MHz grade is the same RTL synthesized and laid out anew: it has the
 outline, pins and macro placement of the other two, and its own netlist, tree and routing.
+Revision B is a functional ECO of the kit-update ECO, with its outline, pins, macros, taps and clock
+tree, the CTRL[5] flop added on the CTRL clock gate's leaf net.
 
 .. list-table::
    :header-rows: 1
@@ -238,13 +240,53 @@ port delays outside the block, modes and supply pins are the same.
 A top that takes the grade runs ``clk`` at up to 900 MHz and reads the grade's own views: its
 clock latency, hold margins and pin timing are its own, not the ECO's.
 
+Revision B (run 36) is a functional ECO of the kit-update database and replaces it at the top. It is
+the only database of revision B: the frozen layout, the kit-update ECO and the 900 MHz grade are
+revision A. For software it differs in two registers, and for the top in nothing at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ECO, revision A (run 32)
+     - Revision B (run 36)
+   * - ID
+     - 0x4154_4301
+     - 0x4154_4302
+   * - CTRL
+     - [4:0], reset 0x1F; bit 5 reads 0
+     - adds [5], the 48-bit check, reset 0; CTRL still resets to 0x1F
+   * - cause 1
+     - va[63:57] not all equal to va[56]
+     - the same with CTRL[5] clear; with it set, va[63:48] not all equal to va[47]
+   * - outline, pins, pin order, supply pins, port timing budgets
+     - 209.358 x 149.580 um
+     - the same, with the same abstract outline and pins
+   * - cells
+     - 59,032, 574 of them BUFx3
+     - 59,153: 156 added, 35 removed, the 574 BUFx3 resized to BUFx4, 202 moved
+   * - setup slack at SS / hold slack at FF
+     - +120.9 / +6.05 ps
+     - +115.5 / +6.06 ps
+   * - clock latency at SS, mean at the registers / skew
+     - 278.5 / 45.0 ps
+     - 278.9 / 45.0 ps
+   * - power on the workload (estimate) / IR drop
+     - 57.14 mW / 2.54%
+     - 57.14 mW / 2.55%
+
+Software that must run on both revisions reads ID first. It sets CTRL[5] only on revision B, and
+only for hosts with 48-bit virtual addresses; a write of bit 5 is ignored by revision A. Requests in
+flight while CTRL is written are judged as *Boaster-ATC Interface*, section Registers, states.
+
 
 Hand-off views
 ==============
 
 ``make views`` writes the frozen hand-off into ``build/views/frozen``, the ECO's into
-``build/views/eco`` and the 900 MHz grade's into ``build/views/900mhz``. The three folders hold the
-same twelve files, and no built view is committed.
+``build/views/eco``, the 900 MHz grade's into ``build/views/900mhz`` and revision B's into
+``build/views/revb``. The four folders hold the same twelve files, and no built view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +346,7 @@ same twelve files, and no built view is committed.
      - FF
 
 The ECO's and the grade's abstracts are each checked to have the outline and pins of the frozen
-abstract. Their obstructions differ where the ECO rerouted and where the grade is routed anew. Each SDC is the mode's own constraints as resolved after the clock tree, with every
+abstract, and revision B's those of the ECO's. Their obstructions differ where the ECO rerouted and where the grade is routed anew. Each SDC is the mode's own constraints as resolved after the clock tree, with every
 port budget tied to a register clock pin, and it sources no file. It has no driving cells, because
 the chip's own drivers replace them.
 
@@ -319,8 +361,8 @@ own cell derates apply to them as to any cell. The setup and hold checks at the 
 contain the block's derates. In the shift models ``scan_en``, ``rst_n`` and ``apb_presetn`` are held
 by case analysis and have no checks.
 
-The ECO's and the grade's SPEF and Liberty come from the raised extraction rules, and the grade's
-SDCs are its own, with ``clk`` at 1.111 ns. The grade's timing models carry the same library names as
+The SPEF and Liberty of the ECO, the grade and revision B come from the raised extraction rules,
+and the grade's SDCs are its own, with ``clk`` at 1.111 ns. The grade's timing models carry the same library names as
 the 850 MHz ones, since a top loads the views of one database. Arcs through the SRAM macros rest
 on their typical-only views with a 10% derate and are estimates.
 
@@ -328,8 +370,8 @@ on their typical-only views with a 10% derate and are estimates.
 Sign-off status
 ===============
 
-``make signoff`` builds the frozen database, the ECO and the 900 MHz grade from a clean checkout,
-runs the sign-off on all three and the project's own checks on each layout, and fails if any of them
+``make signoff`` builds the frozen database, the ECO, the 900 MHz grade and revision B from a clean
+checkout, runs the sign-off on all four and the project's own checks on each layout, and fails if any of them
 fails. A database is signed off only when its configuration gives SIGNOFF PASS and every own check on
 its layout passes. The README
 states the current status and the release.
