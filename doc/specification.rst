@@ -1281,3 +1281,59 @@ function, but every cone in it is built afresh, and against the layout's parity 
 sign-off's prover leaves two registers undecided. The patched netlist is proved equal to revision B's
 RTL by the equivalence check (``make revb-synth-equivalence``), and the final netlist is too (``make
 revb-final-equivalence``).
+
+The kit-update ECO kept the frozen layout's 574 BUFx3. Revision B allows no cell of either reading of
+the ban, so its patch stage also replaces each BUFx3 with the BUFx4 of its Vt on the same origin. A
+logic neighbour that the wider cell overlaps is freed to move, and where the overlap is with a
+register, a clock cell, a tap or another resized cell, the resized cell moves instead.
+
+Sign-off and own checks
+-----------------------
+
+``signoff/boaster_atc_revb.toml`` includes the locked limits of the 850 MHz block, takes the raised
+extraction rules at SS, TT and FF and both modes, has revision B's patched RTL and bench as its design
+(``eco/revb/design.json``), and keeps ports, pins, pin order, outline and clock tree of run 32 with
+the CTRL[5] flop excepted. Its figures are kept in ``runs/signoff.csv`` under its own name. The
+project's own checks on revision B's layout are run by ``make revision-b-checks``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Target
+     - Measure
+     - Make target
+   * - no banned instance
+     - instances of the derived list and of BUFx3, exactly 0; run 32's netlist is refused
+     - ``revb-banned``, ``revb-banned-bad``
+   * - placement kept
+     - at least 99% of run 32's logic cells keep name, place and orientation, with cells added,
+       removed, resized and moved and nets rerouted reported; a copy of run 32 with one logic cell
+       in 64 moved is refused
+     - ``revb-placement``, ``revb-placement-bad``
+   * - nothing else changed
+     - a copy of the final netlist with CTRL[5] read as 0 equals revision A's RTL, but for
+       ``apb_prdata[1:0]``; an undecided point fails; a copy with the new select inverted is refused
+     - ``revb-equivalence``, ``revb-equivalence-bad``
+   * - scan
+     - every chain traced, each on one clock port, and shifted; a chain with a ``clk`` flop after
+       ``u_apb_slave.request_wdata[5]`` is refused
+     - ``revb-scan-trace``, ``revb-scan-mixed-bad``, ``revb-own-checks``
+   * - four-state, floorplan, SLVT share, clock-path slew
+     - as for the kit-update ECO, with revision B's patched bench, and the slew under the raised rules
+       at SS, TT and FF in both modes
+     - ``revb-own-checks``
+   * - hand-off
+     - both modes, and an abstract with run 32's outline and pins
+     - ``views-revb``, ``revb-views``
+   * - function
+     - the changed registers' list refused for revision A against itself and for a database that
+       lacks the read data registers; the sign-off's reference and the final netlist proved equal to
+       revision B's RTL; the pipeline model's revision B copy and its failing copies
+     - ``revb-compare-bad``, ``revb-synth-equivalence``, ``revb-final-equivalence``,
+       ``model-revb``, ``model-revb-bad``
+
+The exception of ``apb_prdata[1:0]`` leaves bits 0 and 1 of every register read unproved by the
+equivalence check, not only the ID's; the bench reads every register. With CTRL[5] read as 0 the
+48-bit check and the read-back of bit 5 are left to the bench and to the proofs against revision B's
+RTL.
