@@ -212,5 +212,14 @@ the sign-off's and its worst endpoint is another one. On run 24's layout (3,148 
 hold buffers) it gave 86.3 and 80.5 ps, and on run 4's (8,744 BUFx2, 7,314 hold buffers) 77.3 and
 71.9 ps.
 
-The kit update needs no RTL or test change, so ``eco/`` holds no patch; its scripts work on the
+The kit update needs no RTL or test change, so its scripts work on the
 database alone.
+
+Revision B
+----------
+
+``eco/revb/`` holds revision B, a functional ECO of the kit-update database: the patches to the RTL,
+the reference model, the testbench and the pipeline model, which ``make revb-source`` and ``make
+model-revb`` apply to copies in ``build/revb``; the stage scripts of ``make revb-eco``, which reuse the
+procedures of ``eco/setup.tcl``; and its own checks (``eco/revb/checks.mk``). The stages and checks
+are described in *Boaster-ATC Specification*, section Revision B, and the runs in ``runs/revb.rst``.
