@@ -3,7 +3,21 @@ Releases
 
 Each release names the commit that was released, the clean rebuild that showed the databases come
 from the committed files alone, the sign-off runs and the CI run. The excerpts of the release runs are
-in ``runs/release_1.0.txt`` to ``runs/release_1.2.txt``.
+in ``runs/release_1.0.txt`` to ``runs/release_1.3.txt``.
+
+Release 1.3
+-----------
+
+Release 1.3 adds revision B (run 36), a functional ECO of the kit-update database that adds CTRL[5],
+the 48-bit address check, with its sign-off, own checks and hand-off. The frozen layout, the
+kit-update ECO and the 900 MHz grade stay revision A and as they were.
+
+``signoff run --release`` on revision B in the project's own checkout, where the lock is compared,
+gave SIGNOFF PASS, 30 checks (``lock`` and ``record`` included; antenna, rebuilt, levels and faults
+not applicable), at commit 99cb760, whose later commits change only documents; excerpt in
+``runs/release_1.3.txt``. CI (``.ci/run``) passed in a fresh clone of 78d9882 with an empty HOME:
+8 passed, 0 failed, in 13.8 minutes (the new step ``ci-revb`` validates revision B's configuration
+and runs its bench).
 
 Release 1.2
 -----------
