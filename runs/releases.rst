@@ -12,6 +12,13 @@ Release 1.3 adds revision B (run 36), a functional ECO of the kit-update databas
 the 48-bit address check, with its sign-off, own checks and hand-off. The frozen layout, the
 kit-update ECO and the 900 MHz grade stay revision A and as they were.
 
+``make signoff`` from a clean checkout of commit 78d9882, whose files differ from 99cb760 only in
+documents, rebuilt all four layouts bit for bit (the same final DEFs as runs 31, 32, 33 and 36) and
+exited 0 in 126 minutes: SIGNOFF PASS for the frozen configuration (28 checks), the ECO (29), the
+900 MHz grade (28) and revision B (29), ``record`` included in each, and every project check of the
+four layouts passed, revision B's failing inputs, its two equivalence proofs against its RTL and its
+copy of the pipeline model included. That checkout stood alone, so its runs compared no lock.
+
 ``signoff run --release`` on revision B in the project's own checkout, where the lock is compared,
 gave SIGNOFF PASS, 30 checks (``lock`` and ``record`` included; antenna, rebuilt, levels and faults
 not applicable), at commit 99cb760, whose later commits change only documents; excerpt in
