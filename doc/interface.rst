@@ -9,11 +9,13 @@ and the APB port is in the ``apb_pclk`` domain. The top module ``boaster_atc`` h
 outstanding. The design behind the ports is described in *Boaster-ATC Specification*, and the
 duties of the chip around the block in *Boaster-ATC Integration Notes*.
 
-Two revisions of the block are in use. Revision B adds the 48-bit address check (CTRL[5]) and reads
-a new ID. Everything else at the ports is the same in both, and the few places where they differ are
-marked below: the ID, CTRL, cause 1 and two cases where requests meet. The frozen layout, its
-kit-update ECO and the 900 MHz grade are revision A, and the revision B database is an ECO of the
-kit-update ECO.
+Three revisions of the block are in use. Revision B adds the 48-bit address check (CTRL[5]) and
+reads a new ID. Revision C keeps all of revision B and bounds the wait of completions and engine
+ports while an invalidation walks the cache; it reads its own ID. Everything else at the ports is
+the same in all three, and the few places where they differ are marked below: the ID, CTRL, cause 1,
+the section Invalidations under traffic and four cases where requests meet. The frozen layout, its
+kit-update ECO and the 900 MHz grade are revision A, the revision B database is an ECO of the
+kit-update ECO, and revision C is a metal-only ECO of revision B's database with spare cells.
 
 
 Ports
@@ -494,6 +496,57 @@ over a window of 2,000 or more carry a translated transfer. A hit without conten
 six cycles after its acceptance, counted from the accepting edge to the edge of the transfer on
 ``xlt_``.
 
+Invalidations under traffic
+---------------------------
+
+An Invalidate Request reads every set of its range through the cache's pipeline, one set read for
+each set, and clears the matching ways. In revisions A and B the set reads take every lookup slot
+while they run, so the engine ports and the Translation Completions that wait to be written get no
+slot for the whole walk, up to 510 ``clk`` cycles for a range of 1 MiB or more.
+
+Revision C gives every second lookup slot of a walk to a completion that waits, else to the engine
+ports. The figures below count ``clk`` cycles with ``xlt_ready`` high, so that the pipeline does not
+stall, and with no completion being written or replayed unless stated. A set read that clears a way
+keeps the cache busy for one more cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, revision C
+     - Range of 1 MiB or more (256 sets)
+     - Range of n sets, n of 2 or more
+   * - length of the walk, first set read to last, both counted, no engine request
+     - 256 to 510
+     - n to 2n - 2
+   * - the same, with every engine port holding requests that hit
+     - 511 to 766
+     - 2n - 1 to 3n - 2
+   * - longest wait of an engine port that holds a request, from its worst start cycle until the
+       request enters the pipeline, while no other port holds one
+     - 2
+     - 2
+   * - the same while all four ports hold requests
+     - 10
+     - 10
+   * - longest gap between two lookups of one port while all four ports hold requests that hit
+     - 12
+     - 12
+   * - longest wait of a completion whose entry is ready to be written, until it enters the
+       pipeline, with no other completion being replayed
+     - 2
+     - 2
+
+The lower figure of each length is for a walk in which no clear writes a way, the upper one for a
+walk in which every clear does. Each completion that enters during the walk adds its write and the
+replay of its waiting requests, and holds the engine ports meanwhile. The Invalidate Completion is
+valid on ``ep_icpl_`` 7 cycles after the last set read at the earliest (*Boaster-ATC
+Specification*, section Revision C), later while stale entries are live or translated words wait
+for ``xlt_ready``. Under traffic on all four ports it can therefore come up to 256 cycles later than
+in revision B. A translated word that leaves during the walk can still carry a translation of the
+range that its lookup read before the set's clear, as in revision B, and it leaves before the
+Invalidate Completion.
+
 
 Where requests meet
 ===================
@@ -583,6 +636,16 @@ The outcome of each case below is fixed, unless it says that the order is free.
      - As in revision A, a new Translation Request is sent for the page with the union of the
        permissions, and the request leaves with that completion's result. A host with 48-bit
        tables can answer it with Unsupported Request, which gives cause 4.
+   * - Revision C: an engine lookup that enters the pipeline between two set reads of one walk
+     - It reads the cache as it stands then. If its set was already read and cleared, it misses and
+       requests the page again; if not, a hit leaves with the old translation before the Invalidate
+       Completion, as in an invalidation against hits to its range.
+   * - Revision C: a completion written between two set reads of one walk
+     - An entry in the range was marked stale before the walk began, so its completion is not
+       written into the cache. A completion of an entry out of the range, or of one allocated after
+       the marking, is written; a later set read of its set clears it if it is in the range, as for
+       a page requested again after its stale entry was freed. Its waiting requests leave with its
+       result either way.
    * - A parity error in a way
      - The way misses for that lookup, which can lead to a Translation Request. PARITY_COUNT counts
        the lookup once each time it passes the decision, so again when the request is cancelled and
@@ -667,7 +730,7 @@ tables below do not name read as 0.
    * - 0x000
      - ID
      - read only
-     - 0x4154_4301 (revision A), 0x4154_4302 (revision B)
+     - 0x4154_4301 (revision A), 0x4154_4302 (revision B), 0x4154_4303 (revision C)
      - Constant
    * - 0x004
      - CTRL
@@ -716,7 +779,7 @@ tables below do not name read as 0.
    * - [4]
      - Cache enable
    * - [5]
-     - Revision B only: 48-bit address check, reset 0. While set, cause 1 is taken for an engine
+     - Revisions B and C: 48-bit address check, reset 0. While set, cause 1 is taken for an engine
        request whose va[63:48] is not all equal to va[47]. Revision A reads 0 here and ignores a
        write.
 

@@ -1337,3 +1337,75 @@ The exception of ``apb_prdata[1:0]`` leaves bits 0 and 1 of every register read 
 equivalence check, not only the ID's; the bench reads every register. With CTRL[5] read as 0 the
 48-bit check and the read-back of bit 5 are left to the bench and to the proofs against revision B's
 RTL.
+
+
+Revision C
+==========
+
+An invalidation's set walk takes every L1 read slot in revisions A and B. A set read wins whenever no
+replay runs and no fill is in L2 or L3, ahead of fills and ports, and a cycle in which a clear writes
+a way at L3 grants no bank read at all. The engine ports and the fill queue get no slot for the whole
+walk, 256 to 510 cycles for a full range. Between two Invalidate Requests they get only the few
+cycles of the completion rule, so a host that sends full-range invalidations back to back holds the
+engines at a small fraction of their rate, and a port that waits for tracker space waits for fills
+that cannot run. The frozen bench's random test shows it for seeds 50, 89, 90 and 94 of 2 to 100. Revision C
+(release 1.4) bounds the wait and reads ID 0x4154_4303; everything else of revision B stays, and no
+register bit selects the rule.
+
+Arbitration
+-----------
+
+A read slot is a cycle in which the pipeline does not stall and no bank write is at L3. The arbiter
+keeps one bit, the walk turn, which every read slot sets to whether it granted a set read; a cycle
+that is not a read slot leaves it, and a ``clk`` reset clears it. In a read slot with the walk turn
+set, when a fill waits or an engine port holds a request, the set read is passed over: the slot goes
+to the fill, else to the ports round robin, and the walk reads the same set in a later slot. The
+winner's set index drives all eight banks, so ``l1_set`` takes the fill's or the port's index while
+the walk's request is still valid. The order stays replay, set read, fill, ports otherwise.
+
+A walk of n sets, n of 2 or more, in which k clears write a way, with no stall and no fill entering:
+
+- with no engine request, set reads come in pairs followed by a blank cycle for each clear of the
+  pair that writes, so the walk takes from n cycles (k = 0) to 2n - 2 (k = n), first set read to
+  last, both counted;
+- with every port holding requests, each set read is followed by a port's lookup and a blank cycle
+  if its clear writes, so the walk takes 2n - 1 (k = 0) to 3n - 2 (k = n).
+
+For a full range that is 256 to 510 cycles without traffic, as in revision B, and 511 to 766 with all
+four ports busy. A lookup that a set read lets pass does not write the banks, so it blanks no slot.
+
+A port that holds a request waits longest when the walk turn was just cleared and a set read is
+granted in the first slot it could take. Alone, it is granted in the next read slot, at most two
+cycles later (one set read and one blank, or two blanks after a pair of writing clears). With all
+four ports holding requests, a port that was granted last in the round robin waits for the other
+three, each in a slot of its own after a set read and a blank: its request enters L1 at most 10
+cycles after the first cycle in which it was held, and two lookups of one port are at most 12
+cycles apart. A fill that waits enters in the next read slot after a set read, at most two cycles
+later. Each fill that enters during the walk adds its sequence (the fill, the idle cycle and its
+replays) and holds the ports meanwhile; fills ahead of a port thus add to that port's wait, and the
+tracker holds at most ``TRACKER_DEPTH`` of them.
+
+The last set read is granted in cycle g; its clear is at L3 in cycle g + 2, the two settle cycles
+end at g + 5, and with no stale entry and no translated word waiting the completion is loaded at
+g + 6 and valid on ``ep_icpl_`` in cycle g + 7. The Invalidate Completion's latency therefore grows
+by the slots that the walk gives away, one for each set read at most: up to 256 cycles for a full
+range under traffic on all four ports, and each fill sequence that enters meanwhile on top.
+
+Where requests meet
+-------------------
+
+A lookup or a fill can now enter L1 between two set reads of one walk. A lookup reads the set as it
+stands: if the set's clear was written it misses and allocates an entry, whose Translation Request
+leaves after the Invalidate Request was taken, so its translation may stay cached; if not, it may
+hit the old word, and the completion rule holds the Invalidate Completion until the translated word
+has left. A fill writes only when its
+entry is not stale; an entry that was live when the walk began and covers the range was marked stale
+two cycles before the first set read. A fill that writes between two set reads therefore belongs to
+an entry out of the range, or to one allocated after the marking, whose Translation Request the host
+answered after taking the Invalidate Request. Its word may or may not be cleared by a later set read
+of its set, as for a page requested again after its stale entry was freed (*Boaster-ATC Interface*,
+section Where requests meet).
+
+The revision C copy of the pipeline model holds two sets of one way each, with the two pages in
+different sets, so that a walk is two set reads and the new rule acts; it takes the RTL's order, with
+clears ahead of fills (*Boaster-ATC Protocol Models*, section Revision C).
