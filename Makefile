@@ -11,6 +11,7 @@ include flow/views.mk
 include eco/checks.mk
 include scripts/clock_slew.mk
 include eco/revb/model.mk
+include eco/revc/model.mk
 include eco/revb/checks.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml

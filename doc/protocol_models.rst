@@ -244,6 +244,104 @@ state space passed 35 million states without ending in ten minutes. Which cycle
 samples CTRL[5] is not checked, since the rule for requests in flight lets them
 take either value.
 
+Revision C
+----------
+
+Revision C lets a waiting fill or engine port take every second read slot of an
+invalidation's walk (*Boaster-ATC Specification*, section Revision C).
+``make model-revc`` applies ``eco/revb/pipeline_model.patch`` and then
+``eco/revc/pipeline_model.patch`` to a copy of the pipeline model in
+``build/revc/murphi`` and runs it on four threads with the same limits.
+
+The copy holds two sets of one way each, with the two pages in different sets.
+A walk over the whole range is therefore two set reads, and an invalidation of
+one page reads one set. The set that a whole-range walk reads first is chosen
+with the page change, which stands for either page being in the lower set.
+Arbitration follows the RTL's order of replay, set read, fill and ports, so a
+clear now goes ahead of a fill. A set read enters L1 only when no fill is in L2
+or L3. A cycle in which a bank write is at L3 (a fill whose write is enabled, or
+a clear that matches its way) grants nothing, replays included. Every read slot
+sets the walk turn to whether it granted a set read. While the turn is set, a
+waiting fill or an engine port that is not held takes the slot, and the walk
+reads the same set later. Everything else of revision B stays, among it the
+48-bit check and the exception for cause 1 in the order rule.
+
+The copy keeps every check of revision B except the one that a page is never
+held in two ways, which holds by construction with one way in a set. It adds a
+check that no set of the range holds a translation older than the Invalidate
+Request when the Invalidate Completion is accepted. Four covers must be hit: a
+lookup, a fill and a fill that writes the cache each entering L1 between the two
+set reads of one walk, and a lookup there that hits the old word.
+
+.. list-table:: Pipeline model runs of revisions B and C
+   :header-rows: 1
+
+   * - Copy
+     - States
+     - Rules fired
+     - Run time
+   * - Revision B
+     - 11,236,323
+     - 27,674,290
+     - 182 s on two threads
+   * - Revision C
+     - 18,341,457
+     - 44,510,035
+     - 150 s on four threads
+
+The copy passes, and every cover is hit. No illegal outcome was found. A lookup
+that enters between two set reads and reads a set before its clear hits the old
+word and leaves before the Invalidate Completion, which the completion rule of
+the specification (section Invalidation) ensures without change. A fill that
+writes between two set reads belongs to an entry allocated after the Invalidate
+Request was taken, so it carries the new translation. A fill that enters L1
+after a set read reaches L3 after that set's clear, because operations never
+pass each other in the pipeline. As in revision A (section Findings), the rule
+that a set read waits for fills in L2 and L3 is not needed while the write
+enable of a fill is taken at L3.
+
+``make model-revc-bad`` runs four copies that must fail, each with one line
+changed.
+
+.. list-table:: Revision C copies that must fail
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Copy
+     - Change and trace
+     - Fails on
+   * - ``skip``
+     - A set read that is passed over moves the walk on. A read of P fills the
+       cache, P changes and the whole range is invalidated, with the other set
+       read first. A lookup takes the next slot, and the set of P is never read.
+     - old translation cached at the Invalidate Completion
+   * - ``last``
+     - The completion counts from a clear with no clear behind it in L2. The
+       first clear reaches L3 with a passing lookup behind it, the completion is
+       sent, and the second clear sends another.
+     - Invalidate Completion with no request outstanding
+   * - ``settle``
+     - The completion leaves out the two cycles after the last clear. A read of
+       P wins L1 while the clear of P is in L2, hits the old word and leaves
+       after the Invalidate Completion.
+     - translation older than a completed invalidation
+   * - ``blank``
+     - A clear that matches its way does not close the read slot. A lookup
+       wins L1 while the clear writes at L3.
+     - bank read and written in one cycle
+
+The copy leaves out walks of more than two sets and sets of more than one way.
+The way that a fill between two clears chooses is therefore not checked, and
+neither is the bank address taken from the winner's set index, since each
+operation reads its own set and a read of the other set could only miss. The
+copy marks entries stale in the cycle the Invalidate Request is taken and starts
+the walk in the next cycle, where the RTL takes two cycles for each. The bounds
+on the wait of ports, fills and the Invalidate Completion are not checked,
+because the model checks safety and deadlock only. A CTRL write and a page
+change in one run are left out as in revision B. A copy in which every fill at
+L3 closes the read slot, whether it writes or not, also passes with 17,998,526
+states in 147 s.
+
 Cases
 -----
 
