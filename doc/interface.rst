@@ -540,9 +540,10 @@ keeps the cache busy for one more cycle.
 The lower figure of each length is for a walk in which no clear writes a way, the upper one for a
 walk in which every clear does. Each completion that enters during the walk adds its write and the
 replay of its waiting requests, and holds the engine ports meanwhile. The Invalidate Completion is
-valid on ``ep_icpl_`` 7 cycles after the last set read at the earliest (*Boaster-ATC
-Specification*, section Revision C), later while stale entries are live or translated words wait
-for ``xlt_ready``. Under traffic on all four ports it can therefore come up to 256 cycles later than
+valid on ``ep_icpl_`` 7 cycles after the last set read when no translated word is in flight
+(*Boaster-ATC Specification*, section Revision C). It also waits for every translated word pushed
+until then to transfer, which under steady hit traffic with ``xlt_ready`` high adds 2 cycles, and
+for stale entries to be freed. Under traffic on all four ports it can therefore come up to 256 cycles later than
 in revision B. A translated word that leaves during the walk can still carry a translation of the
 range that its lookup read before the set's clear, as in revision B, and it leaves before the
 Invalidate Completion.

@@ -1387,7 +1387,10 @@ tracker holds at most ``TRACKER_DEPTH`` of them.
 
 The last set read is granted in cycle g; its clear is at L3 in cycle g + 2, the two settle cycles
 end at g + 5, and with no stale entry and no translated word waiting the completion is loaded at
-g + 6 and valid on ``ep_icpl_`` in cycle g + 7. The Invalidate Completion's latency therefore grows
+g + 6 and valid on ``ep_icpl_`` in cycle g + 7. The drain then counts the translated words pushed at
+L3 and not yet transferred, one cycle each with ``xlt_ready`` high; under steady hit traffic two
+are in flight (the translated buffer's head and the output slice), so the completion comes in cycle
+g + 9. The Invalidate Completion's latency therefore grows
 by the slots that the walk gives away, one for each set read at most: up to 256 cycles for a full
 range under traffic on all four ports, and each fill sequence that enters meanwhile on top.
 
