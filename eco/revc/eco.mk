@@ -1,0 +1,82 @@
+ifndef REVC_SOURCE
+include eco/revc/sources.mk
+endif
+include tools/revc.mk
+
+REVC_SYNTH := $(REVC_OUT)/synth
+REVC_NETLIST := $(REVC_SYNTH)/$(DESIGN_NAME).v
+REVC_POINTS := $(REVC_OUT)/compare/changed_registers.txt
+REVC_DB := $(REVC_OUT)/db
+REVC_RESULTS := $(REVC_OUT)/results
+REVC_START ?= build/spares/results/revb_spares
+REVC_STAMP := $(REVC_OUT)/start_def.sha256
+REVC_THREADS ?= 8
+REVC_B_NETLIST ?= build/revb/synth/$(DESIGN_NAME).v
+
+REVC_ENV = $(ECO_ENV) ECO_OUT=$(REVC_OUT) ECO_THREADS=$(REVC_THREADS) REVC_DB=$(REVC_DB) REVC_START=$(REVC_START) \
+  REVC_RESULTS=$(REVC_RESULTS)
+
+revc_stage = $(REVC_ENV) $(PNR_EXE) -exit eco/revc/$(1).tcl > $(REVC_OUT)/logs/$(or $(2),$(1)).log 2>&1 \
+  || (tail -30 $(REVC_OUT)/logs/$(or $(2),$(1)).log; exit 1)
+
+ifndef REVC_INSIDE
+
+.PHONY: revc-synth revc-compare revc-patch revc-patch-equivalence revc-eco revc-start
+
+revc-synth: $(REVC_NETLIST)
+
+# revision C on the kit update, as revision B was synthesized
+$(REVC_NETLIST): $(REVC_SOURCE)/rtl.applied $(SYNTH_SDC) tools/synth.tcl
+	test -s $(KIT_UPDATE)/setRC.tcl || { echo "missing $(KIT_UPDATE)/setRC.tcl"; exit 1; }
+	mkdir -p $(REVC_OUT)/reports $(REVC_OUT)/logs
+	$(MAKE) --no-print-directory synth REVC_INSIDE=1 REVB_INSIDE=1 SYNTH_OUT=$(REVC_SYNTH) SYNTH_RTL="$(REVC_RTL)" \
+	  SYNTH_SET_RC=$(KIT_UPDATE)/setRC.tcl SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(GRADE_BANNED)"
+
+# every register input, macro input and output whose function revision C changes
+revc-compare: $(REVC_POINTS)
+
+$(REVC_POINTS): $(REVC_NETLIST) $(REVC_STAMP) tools/revc_compare.tcl
+	test -s $(REVC_B_NETLIST) || { echo "missing $(REVC_B_NETLIST), revision B's synthesized netlist"; exit 1; }
+	mkdir -p $(REVC_OUT)/reports $(REVC_OUT)/logs
+	$(REVC_COMPARE) $(REVC_OUT)/compare $(REVC_B_NETLIST) $(REVC_NETLIST) $(REVC_START).v "$(EQ_CLOCKS)" \
+	  $(vt_libs) $(macro_libs) > $(REVC_OUT)/logs/compare.log 2>&1 || (tail -20 $(REVC_OUT)/logs/compare.log; exit 1)
+	{ echo "compare: revision B's synthesized netlist against revision C's"; cat $(REVC_OUT)/compare/compare.rpt; } \
+	  > $(REVC_OUT)/reports/0_compare.rpt
+
+# Revision B's tape-out database is read where it stands. The stages are redone when the content of its
+# DEF changes, so the stamp is rewritten only when the hash differs.
+revc-start:
+	@test -s $(REVC_START).def && test -s $(REVC_START).odb && test -s $(REVC_START).v \
+	  || { echo "missing $(REVC_START).def, .odb or .v, which revision C starts from"; exit 1; }
+
+$(REVC_STAMP): revc-start
+	mkdir -p $(REVC_OUT)
+	sha256sum $(REVC_START).def | cut -d' ' -f1 > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+revc-patch: $(REVC_DB)/1_patch.odb
+
+$(REVC_DB)/1_patch.odb: $(REVC_STAMP) $(REVC_POINTS) eco/revc/patch.tcl eco/revc/patch_spec.tcl eco/setup.tcl
+	mkdir -p $(REVC_DB) $(REVC_OUT)/logs
+	rm -f $(REVC_OUT)/reports/1_patch.rpt
+	$(call revc_stage,patch)
+
+# the patched netlist against revision C's RTL, before any wire is changed
+revc-patch-equivalence: $(REVC_OUT)/checks/patch_equivalence.pass
+
+# The proof reads a copy without the unused spares, and with the walk turn's spare flop under its RTL
+# name (eco/revc/proof_netlist.py).
+REVC_TURN_REGISTER := u_arbiter.walk_turn$$_DFFE_PP_
+
+$(REVC_OUT)/checks/patch_equivalence.pass: $(REVC_DB)/1_patch.odb $(REVC_NETLIST) eco/revc/proof_netlist.py
+	rm -f $@
+	mkdir -p $(REVC_OUT)/checks
+	python3 eco/revc/proof_netlist.py $(REVC_DB)/1_patch.v $(REVC_DB)/used_spares.txt walk_turn \
+	  '$(REVC_TURN_REGISTER)' $(REVC_OUT)/checks/patch_proof.v
+	$(MAKE) --no-print-directory equivalence REVC_INSIDE=1 REVB_INSIDE=1 EQ_NETLIST=$(REVC_OUT)/checks/patch_proof.v \
+	  EQ_OUT=$(REVC_OUT)/checks/patch_equivalence SYNTH_OUT=$(REVC_SYNTH) SYNTH_RTL="$(REVC_RTL)" \
+	  > $(REVC_OUT)/checks/patch_equivalence.log 2>&1; \
+	  status=$$?; grep -i "verdict" $(REVC_OUT)/checks/patch_equivalence.log | tail -3; test $$status -eq 0
+	touch $@
+
+endif
