@@ -527,8 +527,8 @@ keeps the cache busy for one more cycle.
      - 2
      - 2
    * - the same while all four ports hold requests
-     - 10
-     - 10
+     - 11
+     - 11
    * - longest gap between two lookups of one port while all four ports hold requests that hit
      - 12
      - 12

@@ -1378,9 +1378,9 @@ A port that holds a request waits longest when the walk turn was just cleared an
 granted in the first slot it could take. Alone, it is granted in the next read slot, at most two
 cycles later (one set read and one blank, or two blanks after a pair of writing clears). With all
 four ports holding requests, a port that was granted last in the round robin waits for the other
-three, each in a slot of its own after a set read and a blank: its request enters L1 at most 10
-cycles after the first cycle in which it was held, and two lookups of one port are at most 12
-cycles apart. A fill that waits enters in the next read slot after a set read, at most two cycles
+three, each in a slot of its own after a set read and a blank: two lookups of one port are at most
+12 cycles apart, and since a port holds its next request from the cycle after its lookup, that
+request enters L1 at most 11 cycles after the first cycle in which it was held. A fill that waits enters in the next read slot after a set read, at most two cycles
 later. Each fill that enters during the walk adds its sequence (the fill, the idle cycle and its
 replays) and holds the ports meanwhile; fills ahead of a port thus add to that port's wait, and the
 tracker holds at most ``TRACKER_DEPTH`` of them.
