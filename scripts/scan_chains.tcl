@@ -48,6 +48,9 @@ foreach statement [split $text ";"] {
     set buffer_of([dict get $pins Y]) [list $name [string match *INV* $master] [dict get $pins A]]
   } elseif {[regexp {^ICG} $master]} {
     set gate_of([dict get $pins GCLK]) [list $name [dict get $pins CLK]]
+  } elseif {[regexp {^TIELO} $master] && [dict exists $pins L]} {
+    set tie_low([dict get $pins L]) $name
+    set other_of([dict get $pins L]) "$master $name"
   } else {
     foreach pin {Y Q QN GCLK CON SN H L} {
       if {[dict exists $pins $pin]} {
@@ -177,8 +180,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr total $stages
 }
 
-if {$total != [llength $flops]} {
-  lappend failures "chains hold $total of [llength $flops] scan flops"
+# Spare flops stay out of the chains, with the clock pin on a tie-low net, until an ECO uses them. Every
+# other flop, a used spare included, must be in a chain.
+set unchained {}
+set spares 0
+foreach flop $flops {
+  if {[info exists chain_of($flop)]} continue
+  if {![string match spare_* [string trimleft $flop \\]]} {
+    lappend unchained $flop
+  } elseif {[info exists tie_low($clock_input($flop))]} {
+    incr spares
+  } else {
+    lappend failures "spare scan flop $flop is in no chain, and its clock pin is on\
+      [expr {$clock_input($flop) eq "" ? "no net" : "$clock_input($flop), not a tie-low net"}]"
+  }
+}
+if {[llength $unchained]} {
+  set more [expr {[llength $unchained] > 10 ? " and [expr {[llength $unchained] - 10}] more" : ""}]
+  lappend failures "[llength $unchained] of [llength $flops] scan flops in no chain: [join [lrange $unchained 0 9] {, }]$more"
 }
 foreach failure $failures {
   puts "FAIL $failure"
@@ -193,4 +212,4 @@ close $file
 set file [open $stem.txt w]
 puts $file [join $listing \n]
 close $file
-puts "$total scan flops in $chains chains"
+puts "$total scan flops in $chains chains[expr {$spares ? ", $spares spare scan flops apart with their clocks tied low" : ""}]"

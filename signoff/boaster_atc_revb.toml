@@ -10,17 +10,18 @@ kit_update = "build/eco/kit"
 # revision B's RTL, synthesized on the kit update, is the reference of the final netlist
 [files]
 synth = "build/revb/synth_patch/boaster_atc.v"
-def = "$revb_results/revb_final.def"
-gds = "$revb_results/revb_final.gds"
+def = "build/spares/results/revb_spares.def"
+gds = "build/spares/results/revb_spares.gds"
 
 # The cones of the changed registers are copied in and the dead ones swept, so logic and placement
 # change. The outline, the pins and the clock tree of the kit-update ECO stay, and the tree gains the
-# CTRL[5] flop on the CTRL clock gate's leaf net.
+# CTRL[5] flop on the CTRL clock gate's leaf net. The clock tree check also counts the spare scan flops
+# as added, although their clocks are tied low.
 [frozen]
 start = "$eco_results/eco_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_registers.ctrl\\[5\\]$_DFF_P_"]
-reason = "revision B adds the CTRL[5] register, a sink of the CTRL clock gate, and changes the cones of the noncanonical flag and the APB read data"
+except = ["u_registers.ctrl\\[5\\]$_DFF_P_", "spare_c*_sdfh_*"]
+reason = "revision B adds the CTRL[5] register, a sink of the CTRL clock gate, and changes the cones of the noncanonical flag and the APB read data; the tape-out database adds spare scan flops, whose clocks are tied low and which join no clock net, and the clock tree check counts every added flop"
 
 # the kit update raises the capacitance of M2 to M5 by 10%
 [[corner]]

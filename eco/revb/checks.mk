@@ -6,7 +6,8 @@ revb_make = $(MAKE) --no-print-directory -f Makefile -f eco/revb/checks.mk
 
 include tools/revb_equivalence.mk
 
-REVB_FINAL ?= build/revb/results/revb_final
+# the tape-out database, revision B with its spare cells
+REVB_FINAL ?= build/spares/results/revb_spares
 REVB_CHECKS ?= build/revb/checks
 REVB_SOURCE_DIR ?= build/revb/source
 REVB_BASE ?= $(ECO_RESULTS)/eco_final
@@ -20,6 +21,9 @@ REVB_SELECT_REGISTER ?= *u_registers.ctrl\[5\]*
 REVB_FLAG_REGISTER ?= *u_lookup.l3_noncanonical*
 REVB_MIXED_FROM_CHAIN ?= 0
 REVB_MIXED_AFTER ?= \u_apb_slave.request_wdata[5]$$_DFFE_PP_
+# the chain that loses a flop, and the spare flop clocked from that flop's leaf net, in the unchained case
+REVB_UNCHAINED_CHAIN ?= 2
+REVB_UNCHAINED_SPARE ?= spare_c1_sdfh_0
 
 revb_netlist = $(REVB_FINAL).v
 revb_def = $(REVB_FINAL).def
@@ -29,13 +33,14 @@ revb_bench_files = $(shell python3 -c "import json; print(' '.join(json.load(ope
 revb_needs = for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
 .PHONY: revb-checks revb-banned revb-banned-bad revb-placement revb-placement-bad revb-equivalence \
-  revb-equivalence-bad revb-scan-trace revb-scan-mixed-bad revb-own-checks revb-views
+  revb-equivalence-bad revb-scan-trace revb-scan-mixed-bad revb-scan-unchained-bad revb-own-checks revb-views
 
 # every check of revision B, each with its failing input; every part runs
 revb-checks:
 	status=0; \
 	for target in revb-banned revb-banned-bad revb-placement revb-placement-bad revb-equivalence \
-	  revb-equivalence-bad revb-scan-trace revb-scan-mixed-bad revb-own-checks revb-views; do \
+	  revb-equivalence-bad revb-scan-trace revb-scan-mixed-bad revb-scan-unchained-bad spare-report spare-report-bad \
+	  revb-own-checks revb-views; do \
 	  $(revb_make) $$target || { echo "revision B check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -120,11 +125,15 @@ revb-scan-trace:
 	  > $(REVB_CHECKS)/scan_trace/chains.log 2>&1; \
 	  status=$$?; cat $(REVB_CHECKS)/scan_trace/chains.log; test $$status -eq 0
 
-# a clk flop moved onto the apb_pclk chain, after the flop that ends it, must be refused by name
+# A clk flop moved onto the apb_pclk chain, after the flop that ends it, must be refused by name. The case
+# script expects a QN net on every scan flop, so it reads a copy without the spare flops, whose QN is open.
 revb-scan-mixed-bad: revb-scan-trace
 	mkdir -p $(REVB_CHECKS)/scan_mixed_bad
-	timeout 600 tclsh tests/cases/scan_mixed_clock.tcl $(revb_netlist) $(REVB_CHECKS)/scan_trace/chains.txt $(REVB_MIXED_FROM_CHAIN) \
-	  '$(REVB_MIXED_AFTER)' $(REVB_CHECKS)/scan_mixed_bad/netlist.v > $(REVB_CHECKS)/scan_mixed_bad/moved.txt
+	sed '/^ *SDFH[^ ]* spare_/,/;/d' $(revb_netlist) > $(REVB_CHECKS)/scan_mixed_bad/used.v
+	timeout 600 tclsh tests/cases/scan_mixed_clock.tcl $(REVB_CHECKS)/scan_mixed_bad/used.v \
+	  $(REVB_CHECKS)/scan_trace/chains.txt $(REVB_MIXED_FROM_CHAIN) '$(REVB_MIXED_AFTER)' \
+	  $(REVB_CHECKS)/scan_mixed_bad/netlist.v > $(REVB_CHECKS)/scan_mixed_bad/moved.txt
+	rm $(REVB_CHECKS)/scan_mixed_bad/used.v
 	cat $(REVB_CHECKS)/scan_mixed_bad/moved.txt
 	timeout 600 tclsh scripts/scan_chains.tcl $(REVB_CHECKS)/scan_mixed_bad/netlist.v $(REVB_CHECKS)/scan_mixed_bad/chains \
 	  > $(REVB_CHECKS)/scan_mixed_bad/chains.log 2>&1; \
@@ -134,10 +143,29 @@ revb-scan-mixed-bad: revb-scan-trace
 	grep -F "FAIL chain 7 mixes clocks (" $(REVB_CHECKS)/scan_mixed_bad/chains.log \
 	  | grep -F ": on clk $$(cut -d' ' -f1 $(REVB_CHECKS)/scan_mixed_bad/moved.txt)"
 
+# a flop cut out of its chain, and a spare flop clocked from a leaf net, must both be refused by name
+revb-scan-unchained-bad: revb-scan-trace
+	mkdir -p $(REVB_CHECKS)/scan_unchained_bad
+	timeout 600 tclsh tests/cases/scan_unchained.tcl $(revb_netlist) $(REVB_CHECKS)/scan_trace/chains.txt \
+	  $(REVB_UNCHAINED_CHAIN) $(REVB_UNCHAINED_SPARE) $(REVB_CHECKS)/scan_unchained_bad/netlist.v \
+	  > $(REVB_CHECKS)/scan_unchained_bad/cut.txt
+	cat $(REVB_CHECKS)/scan_unchained_bad/cut.txt
+	timeout 600 tclsh scripts/scan_chains.tcl $(REVB_CHECKS)/scan_unchained_bad/netlist.v \
+	  $(REVB_CHECKS)/scan_unchained_bad/chains > $(REVB_CHECKS)/scan_unchained_bad/chains.log 2>&1; \
+	  test $$? -eq 1
+	rm $(REVB_CHECKS)/scan_unchained_bad/netlist.v
+	grep "^FAIL" $(REVB_CHECKS)/scan_unchained_bad/chains.log
+	grep -F "FAIL 1 of " $(REVB_CHECKS)/scan_unchained_bad/chains.log \
+	  | grep -F " scan flops in no chain: $$(cut -d' ' -f1 $(REVB_CHECKS)/scan_unchained_bad/cut.txt)"
+	grep -F "FAIL spare scan flop $(REVB_UNCHAINED_SPARE) is in no chain, and its clock pin is on clknet_" \
+	  $(REVB_CHECKS)/scan_unchained_bad/chains.log
+
 # The frozen design's own checks on the revision B layout, each in its own folder. The four-state runs
 # take revision B's patched testbench and reference model, because the frozen ones expect the old ID
 # (reset_apb reads it) and the old bench knows no CTRL[5]. The floorplan check reads a copy without
-# fill and decaps, and holds outline, core, macros and pins to run 32.
+# fill, decaps and the unused spare cells with their tie nets, and holds outline, core, macros and pins to
+# run 32. Its scan part counts every flop into a chain, so the spare flops, which the scan trace holds to
+# their tied clocks, are left out of it.
 revb-own-checks:
 	$(call revb_needs,$(revb_netlist) $(revb_def) $(REVB_BASE).def)
 	mkdir -p $(REVB_CHECKS)/floorplan $(REVB_CHECKS)/slvt
@@ -153,11 +181,13 @@ revb-own-checks:
 	       NUM_CORES=$(REVB_CHECK_THREADS) bench_files="$(revb_bench_files)" \
 	       FOUR_STATE_SOURCES="$(REVB_CHECKS)/four_state_netlist.v $(REVB_CHECKS)/scan/cells.v" \
 	  || { echo "revision B own check four-state failed"; status=1; }; \
-	awk 'NR == FNR { if (/^COMPONENTS /) inside = 1; else if (/^END COMPONENTS/) inside = 0; \
-	                 else if (inside && $$1 == "-" && $$3 ~ /^(FILLER|DECAP)/) fill++; next } \
-	     /^COMPONENTS / { inside = 1; print "COMPONENTS " $$2 - fill " ;"; next } \
-	     /^END COMPONENTS/ { inside = 0 } \
-	     inside && $$1 == "-" && $$3 ~ /^(FILLER|DECAP)/ { next } \
+	awk 'NR == FNR { if (/^(COMPONENTS|NETS) /) inside = $$1; else if (/^END (COMPONENTS|NETS)/) inside = ""; \
+	                 else if (inside != "" && $$1 == "-" && ($$3 ~ /^(FILLER|DECAP)/ || $$2 ~ /^spare_/)) left[inside]++; \
+	                 next } \
+	     /^(COMPONENTS|NETS) / { inside = $$1; print $$1 " " $$2 - left[$$1] " ;"; next } \
+	     /^END (COMPONENTS|NETS)/ { inside = "" } \
+	     inside != "" && $$1 == "-" { skip = ($$3 ~ /^(FILLER|DECAP)/ || $$2 ~ /^spare_/) } \
+	     skip { if (/;[[:space:]]*$$/) skip = 0; next } \
 	     { print }' $(revb_def) $(revb_def) > $(REVB_CHECKS)/floorplan/unfilled.def \
 	  && $(FLOW_ENV) REFERENCE_DEF=$(REVB_BASE).def LAYOUT_DEF=$(REVB_CHECKS)/floorplan/unfilled.def \
 	       timeout $(REVB_STEP_TIMEOUT) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl \
@@ -182,7 +212,9 @@ revb-clock-slew:
 
 # the hand-off views of revision B, whose abstract must keep run 32's outline and pins
 revb-views:
-	timeout $(REVB_STEP_TIMEOUT) $(revb_make) views-revb
+	$(call revb_needs,$(revb_def) $(REVB_FINAL).gds)
+	timeout $(REVB_STEP_TIMEOUT) $(revb_make) views-revb VIEWS_REVB_DEF=$(revb_def) VIEWS_REVB_GDS=$(REVB_FINAL).gds \
+	  -o $(revb_def) -o $(REVB_FINAL).gds
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/eco/boaster_atc.lef $(VIEWS_OUT)/revb/boaster_atc.lef
 
 endif
