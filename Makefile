@@ -13,6 +13,11 @@ include scripts/clock_slew.mk
 include eco/revb/model.mk
 include eco/revc/model.mk
 include eco/revb/checks.mk
+include eco/spares/spares.mk
+include eco/revc/sources.mk
+include eco/revc/eco.mk
+include eco/revc/bench.mk
+include eco/revc/route.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml
 SIGNOFF_ECO_CONFIG := signoff/boaster_atc_eco.toml

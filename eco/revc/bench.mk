@@ -74,7 +74,9 @@ revc-bench-on-revb-bad: $(REVC_BENCH_OUT)/revb/obj/bench
 	done; \
 	$(call revc_shows,walk_traffic,walk 0 under hits on four ports took) \
 	$(call revc_shows,walk_traffic,cycles between lookups with all four ports busy) \
+	$(call revc_shows,walk_traffic,before its lookup with all four ports busy) \
 	$(call revc_shows,walk_traffic,port 2 alone went) \
+	$(call revc_shows,walk_traffic,port 2 alone held a request) \
 	$(call revc_shows,walk_fills,its request left) \
 	$(call revc_shows,check48,ID of revision C reads) \
 	test $$status -eq 0 && echo "revision C's tests fail on revision B's RTL, each on its own check"

@@ -79,4 +79,44 @@ $(REVC_OUT)/checks/patch_equivalence.pass: $(REVC_DB)/1_patch.odb $(REVC_NETLIST
 	  status=$$?; grep -i "verdict" $(REVC_OUT)/checks/patch_equivalence.log | tail -3; test $$status -eq 0
 	touch $@
 
+# The changed nets are routed with every other wire held (eco/revc/route.mk), only after the proof has
+# passed.
+REVC_ROUTE_OUT ?= $(REVC_OUT)/route
+REVC_ROUTE_ODB ?= $(REVC_DB)/1_patch.odb
+REVC_ROUTE_DEF ?= $(REVC_DB)/1_patch.def
+REVC_ROUTE_NETS ?= $(REVC_DB)/changed_nets.txt
+REVC_ROUTED := $(REVC_ROUTE_OUT)/results/revc_route
+
+# (a trial of the route stage in another folder is left alone)
+ifeq ($(REVC_ROUTE_OUT),$(REVC_OUT)/route)
+$(REVC_ROUTED).odb: $(REVC_OUT)/checks/patch_equivalence.pass
+endif
+
+# sign-off parasitics and timing at SS and FF in both modes
+$(REVC_OUT)/reports/3_check.rpt: $(REVC_ROUTED).odb eco/revc/check.tcl
+	rm -f $@
+	cp $(REVC_ROUTE_OUT)/route_record.rpt $(REVC_OUT)/reports/2_route.rpt
+	REVC_CHECK_INPUT=$(REVC_ROUTED).odb $(call revc_stage,check)
+	grep -q "^check: pass" $@ || { grep "^check" $@; mv $@ $@.failed; exit 1; }
+
+$(REVC_RESULTS)/revc_final.odb: $(REVC_OUT)/reports/3_check.rpt eco/revc/finish.tcl
+	mkdir -p $(REVC_RESULTS)
+	REVC_CHECK_INPUT=$(REVC_ROUTED).odb $(call revc_stage,finish)
+
+# merged as revision B's is, with the SRAMs left as empty cells and the LEF paths relative to the results
+$(REVC_RESULTS)/revc_final.gds: $(REVC_RESULTS)/revc_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(REVC_DB)/klayout.lyt --reference-dir $(REVC_RESULTS) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(REVC_RESULTS)/revc_final.def \
+	  -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(REVC_DB)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(REVC_OUT)/logs/gds.log 2>&1 || (tail -20 $(REVC_OUT)/logs/gds.log; exit 1)
+
+revc-eco: $(REVC_RESULTS)/revc_final.gds
+	cat $(REVC_OUT)/reports/*.rpt > $(REVC_OUT)/revc_record.rpt
+
 endif

@@ -76,6 +76,10 @@ proc spare_kind {name} {
   if {[regexp {^spare_c\d+_(inv|nand2|nor2|ao21|oa21|sdfh|buf)_\d+$} $name -> kind]} {
     return $kind
   }
+  # the 2:1 mux's AO22 and inverter serve alone too
+  if {[regexp {^spare_c\d+_mux_(ao22|inv)$} $name -> kind]} {
+    return $kind
+  }
   return ""
 }
 
@@ -99,7 +103,8 @@ proc nearest_spare {kind point} {
   set best_distance 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[spare_kind $name] ne $kind || [dict exists $::used $name] || ![is_free $inst]} {
+    if {[spare_kind $name] ne $kind || [dict exists $::used $name] || $name in $::revc_blocked_spares
+        || ![is_free $inst]} {
       continue
     }
     lassign [centre $inst] sx sy
@@ -156,7 +161,7 @@ proc record_spare {what inst distance} {
   set name [$inst getName]
   dict set ::used $name $what
   lassign [centre $inst] x y
-  record [format "spare %-12s %-22s %-22s at %.2f %.2f um, %.2f um from its pull" $what $name \
+  record [format "spare %-12s %-22s %-22s at %.2f %.2f um, %.2f um from its anchor" $what $name \
     [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$distance / 1000.0}]]
 }
 
@@ -172,9 +177,13 @@ if {[[$before findITerm SI] getNet] ne $chain_net} {
   error "[$before getName] does not follow [$after getName] in its chain"
 }
 set scan_enable [[$before findITerm SE] getNet]
-lassign $revc_flop what kind pins output_pin output
-set point [list [expr {([lindex [centre $after] 0] + [lindex [centre $before] 0]) / 2}] \
-  [expr {([lindex [centre $after] 1] + [lindex [centre $before] 1]) / 2}]]
+lassign $revc_flop what kind pins output_pin output anchor
+if {[regexp {^@([\d.]+),([\d.]+)$} $anchor -> ax ay]} {
+  set point [list [expr {round($ax * 1000)}] [expr {round($ay * 1000)}]]
+} else {
+  set point [list [expr {([lindex [centre $after] 0] + [lindex [centre $before] 0]) / 2}] \
+    [expr {([lindex [centre $after] 1] + [lindex [centre $before] 1]) / 2}]]
+}
 lassign [nearest_spare $kind $point] flop distance
 record_spare $what $flop $distance
 dict set placed $output [centre $flop]
@@ -188,16 +197,23 @@ foreach {pin net} $pins {
 }
 record "walk turn flop [$flop getName] on [$leaf getName], chain [$after getName] -> [$flop getName] -> [$before getName]"
 
-# the gates, each on the nearest free spare of its kind
+# the gates, each on the free spare of its kind nearest to its anchor, or to what it connects
 foreach gate $revc_gates {
-  lassign $gate what kind pins output_pin output
+  lassign $gate what kind pins output_pin output anchor
   set inputs {}
   foreach {pin net} $pins {
     if {$net ni {high low}} {
       lappend inputs $net
     }
   }
-  lassign [nearest_spare $kind [pull $inputs $output]] inst distance
+  if {$anchor eq ""} {
+    set point [pull $inputs $output]
+  } elseif {[regexp {^@([\d.]+),([\d.]+)$} $anchor -> ax ay]} {
+    set point [list [expr {round($ax * 1000)}] [expr {round($ay * 1000)}]]
+  } else {
+    set point [centre [find_inst $anchor]]
+  }
+  lassign [nearest_spare $kind $point] inst distance
   record_spare $what $inst $distance
   dict set placed $output [centre $inst]
   regexp {^(spare_c\d+)_} [$inst getName] -> cluster
@@ -237,7 +253,10 @@ foreach name [lsort [dict keys $changed]] {
       incr loads
     }
   }
-  if {$drivers != 1 || $loads < 1} {
+  if {$drivers == 1 && $loads == 0 && ![string match revc_* $name]} {
+    # a start cell whose only load the patch took over stays in place, driving nothing
+    record "net $name now drives nothing"
+  } elseif {$drivers != 1 || $loads < 1} {
     record "fault: net $name has $drivers drivers and $loads loads"
     incr faults
   }

@@ -1,6 +1,6 @@
 --- a/tb/boaster_atc_tb.sv
 +++ b/tb/boaster_atc_tb.sv
-@@ -335,6 +335,25 @@
+@@ -335,6 +335,33 @@
      return page;
    endfunction
  
@@ -10,6 +10,7 @@
 +  localparam int WALK_BUSY_LOW = 511;
 +  localparam int WALK_BUSY_HIGH = 766;
 +  localparam int PORT_WAIT_ALONE = 2;
++  localparam int PORT_WAIT_ALL = 11;
 +  localparam int PORT_GAP_ALL = 12;
 +  localparam int FILL_WAIT = 2;
 +  localparam int REPLAY_LATENCY = 8;
@@ -17,16 +18,23 @@
 +  // An Invalidate Request moves from its slice into the unit one edge after
 +  // its transfer, as a hit moves into its port buffer, and its first set read
 +  // comes two cycles later. The completion is valid seven cycles after the
-+  // last set read and transfers at the end of that cycle.
++  // last set read and transfers at the end of that cycle. Under steady hits
++  // it waits two cycles more, for the translated words in flight.
 +  localparam int INV_TO_WALK = 1 + 2;
 +  localparam int WALK_TO_ICPL = 7 + 1;
++  localparam int HIT_DRAIN = 2;
++
++  // A hit reaches its port buffer one edge after its acceptance and enters L1
++  // in the cycle that ends three edges before it leaves on xlt_.
++  localparam int ACCEPT_TO_HELD = 2;
++  localparam int LOOKUP_TO_XLT = 3;
 +
 +  localparam logic [51:0] ALL_PAGES = {1'b0, {51{1'b1}}};
 +
    // random traffic
  
    typedef struct {
-@@ -1931,7 +1950,7 @@
+@@ -1931,7 +1958,7 @@
        page_t page;
        logic [23:0] tags[$];
  
@@ -35,7 +43,7 @@
        expect_register(REG_CTRL, 32'h0000_001f, '1, "CTRL after reset");
        apb_write(REG_CTRL, 32'h0000_003f);
        expect_register(REG_CTRL, 32'h0000_003f, '1, "CTRL with bit 5 written");
-@@ -2191,6 +2210,317 @@
+@@ -2191,6 +2218,362 @@
        set_check48(0);
      endtask
  
@@ -82,9 +90,9 @@
 +
 +    // Only for a request that found the unit idle, since the time it waited
 +    // in its slice is not seen.
-+    function automatic int walk_length(int index);
++    function automatic int walk_length(int index, int drain);
 +      return int'(u_model.completed_invalidations[index].icpl_edge - u_model.completed_invalidations[index].inv_edge)
-+             - INV_TO_WALK - WALK_TO_ICPL + 1;
++             - INV_TO_WALK - WALK_TO_ICPL - drain + 1;
 +    endfunction
 +
 +    // The window's ends count as words, so a port that sends nothing in it
@@ -108,43 +116,76 @@
 +      return gap;
 +    endfunction
 +
-+    // Full-range invalidations of other PASIDs under hits on four ports, then
-+    // on one port alone. With xlt_ready held high a hit leaves a fixed number
-+    // of cycles after its lookup, so the gaps between a port's translated
-+    // words are the gaps between its lookups.
++    // Cycles from the first cycle in which the port holds a hit to the cycle
++    // in which it enters L1, counted in edges at which those cycles end. The
++    // port holds a hit from the cycle after it reaches the port buffer, or
++    // from the cycle after the port's previous lookup if that is later. The
++    // tags must be one port's hits in the order of acceptance.
++    function automatic int longest_wait(logic [23:0] tags[$], longint unsigned first, longint unsigned last,
++                                        output longint unsigned worst_lookup);
++      finished_t result;
++      longint unsigned lookup;
++      longint unsigned held;
++      longint unsigned previous;
++      int longest;
++      longest = 0;
++      worst_lookup = 0;
++      previous = 0;
++      foreach (tags[i]) begin
++        if (!u_model.outcome(tags[i], result) || result.cause != CAUSE_NONE) continue;
++        lookup = result.leave_edge - LOOKUP_TO_XLT;
++        held = result.accept_edge + ACCEPT_TO_HELD;
++        if (previous + 1 > held) held = previous + 1;
++        previous = lookup;
++        if (result.leave_edge > first && result.leave_edge < last && int'(lookup - held) > longest) begin
++          longest = int'(lookup - held);
++          worst_lookup = lookup;
++        end
++      end
++      return longest;
++    endfunction
++
++    // Full-range invalidations under hits on four ports, then on one port
++    // alone. With xlt_ready held high a hit leaves a fixed number of cycles
++    // after its lookup, so the gaps between a port's translated words are the
++    // gaps between its lookups. Every set holds one page of PASID 0c0c1, so
++    // every clear of its walks writes a way.
 +    task test_walk_traffic();
 +      page_t hits[$];
 +      page_t others[$];
 +      logic privs[$];
 +      bit engines[ENGINES];
++      int expected[3];
 +      longint unsigned treqs;
 +      longint unsigned first;
 +      longint unsigned last;
++      longint unsigned worst_lookup;
 +      int done;
 +      int length;
 +      int gap;
++      int longest;
 +      int words;
 +
 +      set_endpoint(100, 100, 100, 20, 60);
 +
-+      // hits in sets 0 to 31, and pages of another PASID in sets 128 to 255 for the clears
++      // hits in sets 0 to 31, and a page of another PASID in every set for the clears
 +      for (int i = 0; i < 32; i++) begin
 +        hits.push_back(make_page(1'b1, 20'h0c0c0, 37'h7_0100 + 37'(i), 8'(i)));
 +        privs.push_back(0);
 +      end
 +      check_misses(hits, privs, 32, "pages of the hits beside the walks");
 +      privs.delete();
-+      for (int i = 0; i < 128; i++) begin
-+        others.push_back(make_page(1'b1, 20'h0c0c1, 37'h7_0200 + 37'(i), 8'h80 + 8'(i)));
++      for (int i = 0; i < 256; i++) begin
++        others.push_back(make_page(1'b1, 20'h0c0c1, 37'h7_0200 + 37'(i), 8'(i)));
 +        privs.push_back(0);
 +      end
-+      check_misses(others, privs, 128, "pages for the walks to clear");
++      check_misses(others, privs, 256, "pages for the walks to clear");
 +
 +      // no engine request and nothing to clear
 +      done = u_model.completed_invalidations.size();
 +      invalidate_pasid_and_wait(20'h0c0c2);
 +      wait_idle();
-+      length = walk_length(done);
++      length = walk_length(done, 0);
 +      $display("walk with no engine request and no clear: %0d cycles", length);
 +      if (length != WALK_IDLE_LOW)
 +        report_error($sformatf("a walk with no engine request and no clear took %0d cycles, %0d expected", length,
@@ -170,28 +211,36 @@
 +      join
 +      wait_idle();
 +      if (u_model.completed_invalidations.size() < done + 7) return;
++
++      // the first walk clears every set, the next two clear none
++      expected = '{WALK_BUSY_HIGH, WALK_BUSY_LOW, WALK_BUSY_LOW};
 +      for (int i = 0; i < 3; i++) begin
-+        length = walk_length(done + i);
++        length = walk_length(done + i, HIT_DRAIN);
 +        $display("walk %0d under hits on four ports: %0d cycles", i, length);
-+        if (length < WALK_BUSY_LOW || length > WALK_BUSY_HIGH)
-+          report_error($sformatf("walk %0d under hits on four ports took %0d cycles, %0d to %0d expected", i, length,
-+                                 WALK_BUSY_LOW, WALK_BUSY_HIGH));
++        if (length != expected[i])
++          report_error($sformatf("walk %0d under hits on four ports took %0d cycles, %0d expected", i, length,
++                                 expected[i]));
 +      end
 +      first = u_model.completed_invalidations[done].inv_edge;
 +      last = u_model.completed_invalidations[done + 6].icpl_edge;
 +      for (int e = 0; e < ENGINES; e++) begin
 +        gap = longest_gap(fed[e], first, last, words);
-+        $display("port %0d under seven walks: %0d translated words, longest gap %0d cycles", e, words, gap);
++        longest = longest_wait(fed[e], first, last, worst_lookup);
++        $display("port %0d under seven walks: %0d translated words, longest gap %0d cycles, longest wait %0d cycles",
++                 e, words, gap, longest);
 +        if (gap > PORT_GAP_ALL)
 +          report_error($sformatf("port %0d went %0d cycles between lookups with all four ports busy, at most %0d",
 +                                 e, gap, PORT_GAP_ALL));
++        if (longest > PORT_WAIT_ALL)
++          report_error($sformatf("port %0d held a request %0d cycles before its lookup with all four ports busy, at most %0d (lookup ending at edge %0d)",
++                                 e, longest, PORT_WAIT_ALL, worst_lookup));
 +      end
 +      if (u_model.tally.treqs != treqs) report_error("a page of the hits missed during the walks");
 +
 +      // One port alone, with the cleared pages cached again. The port holds
 +      // its next request from the cycle after a lookup, so two lookups are at
 +      // most one cycle plus its wait apart.
-+      check_misses(others, privs, 128, "pages for the walk to clear, again");
++      check_misses(others, privs, 256, "pages for the walk to clear, again");
 +      treqs = u_model.tally.treqs;
 +      done = u_model.completed_invalidations.size();
 +      engines = '{0, 0, 1, 0};
@@ -210,10 +259,14 @@
 +      first = u_model.completed_invalidations[done].inv_edge;
 +      last = u_model.completed_invalidations[done].icpl_edge;
 +      gap = longest_gap(fed[2], first, last, words);
-+      $display("port 2 alone under a walk of %0d cycles: %0d translated words, longest gap %0d cycles",
-+               walk_length(done), words, gap);
++      longest = longest_wait(fed[2], first, last, worst_lookup);
++      $display("port 2 alone under a walk of %0d cycles: %0d translated words, longest gap %0d cycles, longest wait %0d cycles",
++               walk_length(done, HIT_DRAIN), words, gap, longest);
 +      if (gap > 1 + PORT_WAIT_ALONE)
 +        report_error($sformatf("port 2 alone went %0d cycles between lookups, at most %0d", gap, 1 + PORT_WAIT_ALONE));
++      if (longest > PORT_WAIT_ALONE)
++        report_error($sformatf("port 2 alone held a request %0d cycles before its lookup, at most %0d (lookup ending at edge %0d)",
++                               longest, PORT_WAIT_ALONE, worst_lookup));
 +      if (u_model.tally.treqs != treqs) report_error("a page of the hits missed during the walk");
 +      check_counters(1, 1, 1, 0);
 +    endtask
@@ -353,7 +406,7 @@
      // both resets together at their minimum lengths from the first edge,
      // then the test
      task run();
-@@ -2229,6 +2559,8 @@
+@@ -2229,6 +2612,8 @@
          "check48": test_check48();
          "park48": test_park48();
          "toggle48": test_toggle48();
