@@ -18,13 +18,16 @@ include eco/revc/sources.mk
 include eco/revc/eco.mk
 include eco/revc/bench.mk
 include eco/revc/route.mk
+-include eco/revc/checks.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml
 SIGNOFF_ECO_CONFIG := signoff/boaster_atc_eco.toml
 SIGNOFF_REVB_CONFIG := signoff/boaster_atc_revb.toml
+SIGNOFF_REVC_CONFIG := signoff/boaster_atc_revc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all lint bench ci ci-function ci-early ci-eco ci-revb signoff revision-b-checks own-checks slvt-final eco-checks
+.PHONY: all lint bench ci ci-function ci-early ci-eco ci-revb ci-revc signoff revision-b-checks revision-c-checks \
+  own-checks slvt-final eco-checks
 
 all: layout
 
@@ -37,7 +40,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # what every landing must pass
-ci: ci-function ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade ci-revb
+ci: ci-function ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade ci-revb ci-revc
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -57,18 +60,26 @@ ci-revb: revb-source
 	signoff validate $(SIGNOFF_REVB_CONFIG)
 	signoff run $(SIGNOFF_REVB_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_revb
 
-# the whole sign-off of the four databases from a clean checkout, frozen, ECO, 900 MHz grade and
-# revision B, then the project's own checks on each layout; every part runs
-signoff: layout eco grade-layout revb-eco revb-source views
+# revision C's configuration, and its bench with the walk tests under traffic
+ci-revc: revc-source
+	signoff validate $(SIGNOFF_REVC_CONFIG)
+	signoff run $(SIGNOFF_REVC_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_revc
+
+# the whole sign-off of the five databases from a clean checkout, frozen, ECO, 900 MHz grade, revision
+# B's tape-out database (run 36 with spares) and revision C, then the project's own checks on each
+# layout; every part runs
+signoff: layout eco grade-layout revb-eco spares revc-eco revb-source revc-source views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(SIGNOFF_REVB_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_REVC_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory revision-b-checks || status=1; \
+	$(MAKE) --no-print-directory revision-c-checks || status=1; \
 	exit $$status
 
 # revision B's own checks on its layout, the register comparison's failing inputs, the proofs of its
@@ -78,6 +89,18 @@ revision-b-checks:
 	for target in revb-checks revb-compare-bad revb-synth-equivalence revb-final-equivalence model-revb \
 	  model-revb-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "revision B check $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# revision C's own checks on its layout, the comparison's failing input, the proof of the patched
+# netlist before routing, the pipeline model's copy and its failing copies, the random test for seeds 2
+# to 100 (outside the sign-off's bench entries), the walk tests and random seeds required to fail on
+# revision B, and the held-wiring check's failing input
+revision-c-checks:
+	status=0; \
+	for target in revc-checks revc-compare-bad revc-patch-equivalence model-revc model-revc-bad revc-random \
+	  revc-bench-on-revb-bad revc-random-on-revb-bad revc-route-held-bad; do \
+	  $(MAKE) --no-print-directory $$target || { echo "revision C check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -26,8 +26,8 @@ eco-banned-bad: $(banned_cells)
 
 eco-placement: $(banned_cells) $(ECO_FROZEN_DEF) $(ECO_RESULTS)/eco_final.def
 	mkdir -p $(ECO_CHECKS)
-	tclsh scripts/placement_kept.tcl $(banned_cells) $(ECO_FROZEN_DEF) $(ECO_RESULTS)/eco_final.def \
-	  > $(ECO_CHECKS)/placement.log; \
+	tclsh scripts/placement_kept.tcl $(banned_cells) $(ECO_FROZEN_DEF) $(ECO_RESULTS)/eco_final.def 0.95 \
+	  "frozen layout (run 31)" "kit-update ECO (run 32)" > $(ECO_CHECKS)/placement.log; \
 	  status=$$?; cat $(ECO_CHECKS)/placement.log; test $$status -eq 0
 
 # a copy of the frozen layout with one logic cell in 16 moved or renamed keeps 93.75% in place

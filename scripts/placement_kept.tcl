@@ -1,9 +1,13 @@
 #!/usr/bin/env tclsh
-if {[llength $argv] ni {3 4}} {
-  puts stderr "usage: placement_kept.tcl BANNED_CELLS.txt FROZEN.def ECO.def \[LEAST_SHARE\]"
+if {[llength $argv] ni {3 4 6}} {
+  puts stderr "usage: placement_kept.tcl BANNED_CELLS.txt START.def CHANGED.def \[LEAST_SHARE \[START_NAME CHANGED_NAME\]\]"
   exit 2
 }
-lassign $argv listing frozen_def eco_def least
+lassign $argv listing frozen_def eco_def least start_name changed_name
+if {$start_name eq {}} {
+  set start_name "start layout"
+  set changed_name "changed layout"
+}
 if {$least eq {}} {
   set least 0.95
 }
@@ -171,18 +175,18 @@ dict for {name cell} $frozen {
 }
 
 set share [expr {double($logic(kept)) / $total}]
-puts "frozen layout  $frozen_def"
-puts "eco layout     $eco_def"
-puts [format "logic cells of the frozen layout %7d (left out: %d banned, %d macros, %d taps, endcaps and fill)" \
+puts "start:   $start_name, $frozen_def"
+puts "changed: $changed_name, $eco_def"
+puts [format "logic cells of the start         %7d (left out: %d banned, %d macros, %d taps, endcaps and fill)" \
   $total [dict get $left_out banned] [dict get $left_out macro] [dict get $left_out physical]]
 puts [format "  kept in place                  %7d" $logic(kept)]
 puts [format "  moved                          %7d" $logic(moved)]
 puts [format "  removed                        %7d" $logic(removed)]
 puts [format "  resized                        %7d" $logic(resized)]
-puts [format "cells of the eco against the frozen layout: %d added, %d removed, %d resized, %d moved" \
+puts [format "cells of the changed layout against the start: %d added, %d removed, %d resized, %d moved" \
   $change(added) $change(removed) $change(resized) $change(moved)]
-puts [format "BUFx3 instances: %d frozen, %d eco" [dict get $count frozen,BUFx3] [dict get $count eco,BUFx3]]
-puts [format "banned instances: %d frozen, %d eco" [dict get $count frozen,banned] [dict get $count eco,banned]]
+puts [format "BUFx3 instances: %d in the start, %d in the changed layout" [dict get $count frozen,BUFx3] [dict get $count eco,BUFx3]]
+puts [format "banned instances: %d in the start, %d in the changed layout" [dict get $count frozen,banned] [dict get $count eco,banned]]
 if {$share < $least} {
   fail [format "placement kept for %.2f%% of the logic cells, below %.0f%%" [expr {100 * $share}] [expr {100 * $least}]]
 }

@@ -71,6 +71,7 @@ revb-placement: $(REVB_CHECKS)/banned_cells.txt
 	$(call revb_needs,$(REVB_BASE).def $(revb_def))
 	mkdir -p $(REVB_CHECKS)/placement
 	timeout 900 tclsh scripts/placement_kept.tcl $< $(REVB_BASE).def $(revb_def) $(REVB_KEPT_SHARE) \
+	  "kit-update ECO (run 32)" "revision B's tape-out database (run 36 with spares)" \
 	  > $(REVB_CHECKS)/placement/placement.log 2>&1; \
 	  status=$$?; cat $(REVB_CHECKS)/placement/placement.log; test $$status -eq 0
 	timeout 900 tclsh scripts/routes_changed.tcl $(REVB_BASE).def $(revb_def) $(REVB_CHECKS)/placement/rerouted.txt \

@@ -84,7 +84,21 @@ $(REVB_SYNTH_PATCHED): $(REVB_CHANGED) $(REVB_NETLIST) eco/revb/netlist.tcl eco/
 revb-eco: $(REVB_RESULTS)/revb_final.gds $(REVB_SYNTH_PATCHED)
 	cat $(REVB_OUT)/reports/*.rpt > $(REVB_OUT)/revb_record.rpt
 
-$(REVB_DB)/3_patch.odb: $(REVB_CHANGED) $(REVB_NETLIST) eco/revb/patch.tcl $(revb_common)
+# Run 32 is never remade here, but a stage is redone when the content of its DEF changes: the stamp is
+# rewritten only when the hash differs.
+REVB_STAMP := $(REVB_OUT)/start_def.sha256
+
+.PHONY: revb-start
+revb-start:
+	@test -s $(REVB_START) && test -s $(REVB_START:.odb=.def) \
+	  || { echo "missing $(REVB_START) or its DEF, which revision B starts from"; exit 1; }
+
+$(REVB_STAMP): revb-start
+	mkdir -p $(REVB_OUT)
+	sha256sum $(REVB_START:.odb=.def) | cut -d' ' -f1 > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB_DB)/3_patch.odb: $(REVB_STAMP) $(REVB_CHANGED) $(REVB_NETLIST) eco/revb/patch.tcl $(revb_common)
 	$(call revb_inputs,$(REVB_START) $(SYNTH_OUT)/registers.tsv $(KIT_UPDATE)/banned_cells.txt)
 	mkdir -p $(REVB_DB) $(REVB_OUT)/logs
 	$(call revb_stage,patch)

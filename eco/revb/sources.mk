@@ -24,4 +24,4 @@ $(REVB_SOURCE)/bench.applied: $(wildcard model/*.sv tb/*.sv) eco/revb/model.patc
 	$(call revb_apply,model tb,eco/revb/model.patch eco/revb/tb.patch)
 	echo "$^" > $@
 
-$(REVB_RTL): $(REVB_SOURCE)/rtl.applied
+$(filter $(REVB_SOURCE)/%,$(REVB_RTL)): $(REVB_SOURCE)/rtl.applied

@@ -21,7 +21,7 @@ revc_stage = $(REVC_ENV) $(PNR_EXE) -exit eco/revc/$(1).tcl > $(REVC_OUT)/logs/$
 
 ifndef REVC_INSIDE
 
-.PHONY: revc-synth revc-compare revc-patch revc-patch-equivalence revc-eco revc-start
+.PHONY: revc-synth revc-compare revc-compare-bad revc-patch revc-patch-equivalence revc-eco revc-start
 
 revc-synth: $(REVC_NETLIST)
 
@@ -42,6 +42,12 @@ $(REVC_POINTS): $(REVC_NETLIST) $(REVC_STAMP) tools/revc_compare.tcl
 	  $(vt_libs) $(macro_libs) > $(REVC_OUT)/logs/compare.log 2>&1 || (tail -20 $(REVC_OUT)/logs/compare.log; exit 1)
 	{ echo "compare: revision B's synthesized netlist against revision C's"; cat $(REVC_OUT)/compare/compare.rpt; } \
 	  > $(REVC_OUT)/reports/0_compare.rpt
+
+# the comparison must refuse revision B against itself
+revc-compare-bad: $(REVC_POINTS)
+	$(REVC_COMPARE) $(REVC_OUT)/compare/bad_same $(REVC_B_NETLIST) $(REVC_B_NETLIST) $(REVC_START).v "$(EQ_CLOCKS)" \
+	  $(vt_libs) $(macro_libs) > $(REVC_OUT)/logs/compare_bad_same.log 2>&1; test $$? -ne 0
+	grep "^revision C changes no register" $(REVC_OUT)/logs/compare_bad_same.log
 
 # Revision B's tape-out database is read where it stands. The stages are redone when the content of its
 # DEF changes, so the stamp is rewritten only when the hash differs.

@@ -23,4 +23,4 @@ $(REVC_SOURCE)/bench.applied: $(wildcard model/*.sv tb/*.sv) eco/revb/model.patc
 	$(call revc_apply,model tb,eco/revb/model.patch eco/revb/tb.patch eco/revc/model.patch eco/revc/tb.patch)
 	echo "$^" > $@
 
-$(REVC_RTL): $(REVC_SOURCE)/rtl.applied
+$(filter $(REVC_SOURCE)/%,$(REVC_RTL)): $(REVC_SOURCE)/rtl.applied
