@@ -7,8 +7,9 @@ and the sign-off limits. Each failing case below was fixed in the plan, or is ke
 for no change. Cases R1 to R12 were found in the plan as first written, S1 to S6 in the plan
 after those fixes, E1 to E6 in the plan of the kit-update ECO, after the frozen design's first
 sign-off, P1 to P8 in the plan for the releases after 1.0 (the clock tree at the slow corner
-and the 900 MHz speed grade), and B1 to B8 in the plan of revision B, the 48-bit address check made
-by functional ECO. A bench run is named by its plusargs, a protocol model by its name in
+and the 900 MHz speed grade), B1 to B8 in the plan of revision B, the 48-bit address check made
+by functional ECO, and C1 to C8 in the plan of release 1.4, spare cells in revision B's database and
+revision C by metal-only ECO. A bench run is named by its plusargs, a protocol model by its name in
 *Boaster-ATC Protocol Models*, and a synthesis or layout result by its record in runs/.
 
 .. list-table::
@@ -341,3 +342,70 @@ by functional ECO. A bench run is named by its plusargs, a protocol model by its
      - minor
      - A CTRL write that must keep bit 5 is an allowed and listed change of a bench line.
      - The record *Revision B* (seven lines of ``reset_clk`` and ``reset_apb``)
+   * - C1
+     - The engines run on one PASID with all 48 entries waiting and every port cancelled for space,
+       so no port shows a request. Full-range invalidations for another PASID come back to back, and
+       the first PASID's completions queue as fills; if the set read were passed over only for a
+       port, no fill would win L1 during a walk, and the ports would get about one entry per walk.
+     - serious
+     - A set read is also passed over when a fill waits; the slot goes to the fill, else to the
+       ports.
+     - ``+test=fill_burst +then=walk_fills`` (every request on ``xlt_`` within 10 cycles of its
+       completion during the walks, every port given an entry during a walk); ``make revc-random``,
+       seeds 2 to 100, all passing on revision C
+   * - C2
+     - The pipeline model holds one set, so a walk is one set read and the new rule never acts, and
+       it put fills ahead of clears where the RTL puts clears first.
+     - serious
+     - Revision C's copy holds two sets of one way each, the two pages in different sets, the RTL's
+       order and the walk turn, and states what it leaves out.
+     - ``make model-revc`` (18.3 M states, 150 s, covers of a lookup and a fill between the two set
+       reads of a walk hit), ``make model-revc-bad`` (four copies fail as they must), run before the
+       RTL patch
+   * - C3
+     - The scan chain check fails on any scan flop outside a chain, so the spare flops, with their
+       clocks tied off, would fail revision B's tape-out database and revision C.
+     - serious
+     - Spares carry the prefix ``spare_``; unused spare flops are counted apart and must have their
+       clock on a tie net; every other scan flop, a used one included, must be in a chain.
+     - ``make revb-scan-trace``, ``revb-scan-unchained-bad`` and revision C's scan trace and shift
+   * - C4
+     - The bank address select reads the invalidation's set index while the walk's request is
+       valid. Rebuilding only register cones would leave the old select, and a lookup passed between
+       two set reads would compare its tag against the walk's set.
+     - serious
+     - Every register input, macro input and output is compared; the bank address select is part
+       of the patch; the patched netlist is proved equal to revision C's RTL before any wire changes.
+     - ``make revc-compare`` (209 registers, one new, and all 64 bank address bits),
+       ``make revc-patch-equivalence``, ``+test=invalidate +then=walk_traffic``
+   * - C5
+     - "One slot in three cycles" bounds no window: with no port request the set reads come read,
+       read, blank, blank, and a clear blanks L1 only when it writes a way.
+     - minor
+     - The specification gives the longest wait from the worst start cycle and the walk's length as
+       a range.
+     - ``+test=invalidate +then=walk_traffic``: walks of exactly 256, 766 and 511 cycles, 12
+       cycles at most between two lookups of a port, waits of 11 (four ports) and 2 (one port);
+       the first derivation said 10, and the bench's 11 corrected it
+   * - C6
+     - "Except for reads of the ID register" cannot be expressed: the equivalence job drops whole
+       output bits, so bit 0 of every register read would go unproved.
+     - minor
+     - The final netlist with the walk turn held at its reset value is proved equal to revision B's
+       RTL with only the ID constant changed, dropping nothing.
+     - ``make revc-equivalence`` and ``revc-equivalence-bad`` (the turn held at 1)
+   * - C7
+     - "Every other wire stays" was neither done nor checked: the router moves neighbours and clock
+       trunks whatever their wire type, and ``base_layers`` checks only cells, places and fill.
+     - minor
+     - Only the changed nets are routed, every other net held as special wiring and spliced back;
+       ``[frozen] layers`` names V7, M8, V8 and M9; a project script fails on any rewired net not
+       listed as changed.
+     - ``make revc-held`` and ``revc-route-held-bad``, the sign-off's ``frozen`` check
+   * - C8
+     - A regular grid alone leaves cells at the outer ends of the pin channels and in the clock rows
+       more than 40 um from a cluster.
+     - minor
+     - Clusters also stand at the ends of the pin channels and in the clock rows; the spare report
+       gives the largest distance.
+     - ``make spare-report`` on revision B's tape-out database: 17.38 um at most

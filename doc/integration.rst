@@ -161,12 +161,14 @@ and are estimates.
 Databases
 =========
 
-Four databases are handed off. The frozen layout and the ECO have the same outline, pins, pin
+Five databases are handed off. The frozen layout and the ECO have the same outline, pins, pin
 order, macros, taps and clock tree, and the same logic function, proved equal to the frozen
 synthesized netlist. The 900 MHz grade is the same RTL synthesized and laid out anew: it has the
 outline, pins and macro placement of the other two, and its own netlist, tree and routing.
 Revision B is a functional ECO of the kit-update ECO, with its outline, pins, macros, taps and clock
-tree, the CTRL[5] flop added on the CTRL clock gate's leaf net.
+tree, the CTRL[5] flop added on the CTRL clock gate's leaf net; its tape-out database (run 37) adds
+600 spare cells to it. Revision C is a metal-only ECO of that tape-out database: every cell, filler
+included, stays where it is, and only wires and vias change.
 
 .. list-table::
    :header-rows: 1
@@ -280,13 +282,55 @@ Software that must run on both revisions reads ID first. It sets CTRL[5] only on
 only for hosts with 48-bit virtual addresses; a write of bit 5 is ignored by revision A. Requests in
 flight while CTRL is written are judged as *Boaster-ATC Interface*, section Registers, states.
 
+Revision B's tape-out database (run 37) is run 36 with 600 spare cells in 40 clusters: the same
+function, outline and pins, every cell of run 36 in place, outputs of the spares open. It replaces run
+36 at the top, and revision C (run 41) is a metal-only ECO of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision B, tape-out database (run 37)
+     - Revision C (run 41)
+   * - ID
+     - 0x4154_4302
+     - 0x4154_4303
+   * - CTRL, cause 1, every other register
+     - as revision B
+     - the same
+   * - L1 during an invalidation's walk
+     - set reads take every slot; fills and engine ports wait for the whole walk
+     - every second read slot goes to a waiting completion, else to the engine ports (*Boaster-ATC
+       Interface*, section Invalidations under traffic)
+   * - Invalidate Completion under traffic on all four ports, full range
+     - walk of 256 to 510 cycles
+     - walk of 511 to 766 cycles, so the completion comes up to 256 cycles later
+   * - cells
+     - 59,753 with 600 spares
+     - the same cells in the same places; 24 spares connected, 56 nets rewired
+   * - masks
+     - all
+     - base layers unchanged; metal and via masks up to M7 change, V7 to M9 do not
+   * - outline, pins, pin order, supply pins, port timing budgets
+     - 209.358 x 149.580 um
+     - the same, with the same abstract outline and pins
+
+For software, revision C differs in its ID and in timing only: no register and no outcome at the ports
+changes, but an Invalidate Completion under engine traffic can take up to 256 cycles longer for a
+full range, while the engines keep at least one lookup every 12 cycles each during the walk, where
+revision B held them for the whole walk. Software that waits on an Invalidate Completion with a
+time-out allows for the longer walk. The figures that a host or an engine can rely on are in
+*Boaster-ATC Interface*, section Invalidations under traffic.
+
 
 Hand-off views
 ==============
 
 ``make views`` writes the frozen hand-off into ``build/views/frozen``, the ECO's into
-``build/views/eco``, the 900 MHz grade's into ``build/views/900mhz`` and revision B's into
-``build/views/revb``. The four folders hold the same twelve files, and no built view is committed.
+``build/views/eco``, the 900 MHz grade's into ``build/views/900mhz``, revision B's tape-out database's
+into ``build/views/revb`` and revision C's into ``build/views/revc``. The five folders hold the same
+twelve files, and no built view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +390,7 @@ Hand-off views
      - FF
 
 The ECO's and the grade's abstracts are each checked to have the outline and pins of the frozen
-abstract, and revision B's those of the ECO's. Their obstructions differ where the ECO rerouted and where the grade is routed anew. Each SDC is the mode's own constraints as resolved after the clock tree, with every
+abstract, and revision B's and revision C's those of the ECO's. Their obstructions differ where the ECO rerouted and where the grade is routed anew. Each SDC is the mode's own constraints as resolved after the clock tree, with every
 port budget tied to a register clock pin, and it sources no file. It has no driving cells, because
 the chip's own drivers replace them.
 
@@ -361,7 +405,7 @@ own cell derates apply to them as to any cell. The setup and hold checks at the 
 contain the block's derates. In the shift models ``scan_en``, ``rst_n`` and ``apb_presetn`` are held
 by case analysis and have no checks.
 
-The SPEF and Liberty of the ECO, the grade and revision B come from the raised extraction rules,
+The SPEF and Liberty of the ECO, the grade and revisions B and C come from the raised extraction rules,
 and the grade's SDCs are its own, with ``clk`` at 1.111 ns. The grade's timing models carry the same library names as
 the 850 MHz ones, since a top loads the views of one database. Arcs through the SRAM macros rest
 on their typical-only views with a 10% derate and are estimates.
@@ -370,8 +414,9 @@ on their typical-only views with a 10% derate and are estimates.
 Sign-off status
 ===============
 
-``make signoff`` builds the frozen database, the ECO, the 900 MHz grade and revision B from a clean
-checkout, runs the sign-off on all four and the project's own checks on each layout, and fails if any of them
+``make signoff`` builds the frozen database, the ECO, the 900 MHz grade, revision B's tape-out
+database and revision C from a clean checkout, runs the sign-off on all five and the project's own
+checks on each layout, and fails if any of them
 fails. A database is signed off only when its configuration gives SIGNOFF PASS and every own check on
 its layout passes. The README
 states the current status and the release.

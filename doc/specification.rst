@@ -1412,3 +1412,107 @@ section Where requests meet).
 The revision C copy of the pipeline model holds two sets of one way each, with the two pages in
 different sets, so that a walk is two set reads and the new rule acts; it takes the RTL's order, with
 clears ahead of fills (*Boaster-ATC Protocol Models*, section Revision C).
+
+Spare cells
+-----------
+
+Revision C is a metal-only change, so revision B's database first gets spare cells, as a tape-out
+database would have. A stage of its own (``make spares``, ``eco/spares/``) starts from run 36's final
+database, which it never rebuilds, and is redone when the content of that database's DEF changes.
+It removes the filler, places 40 clusters into free sites with every other cell locked, ties their
+inputs to the cluster's own TIEHI or TIELO (flop data, scan and clock pins low, each gate input to the
+level that turns off its series stack), leaves their outputs open, marks them dont_touch, routes the
+80 tie nets incrementally and fills again. The result, revision B's tape-out database, is what
+``signoff/boaster_atc_revb.toml`` signs off and what goes to the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - cluster
+     - 2 SDFHx1, 2 NAND2x1, 2 NOR2x1, 2 INVx1, AO21x1, OA21x2, a 2:1 mux as AO22x1 with its own
+       INVx1 (the kit has no mux cell), BUFx4, TIEHIx1, TIELOx1; all RVT, none of either reading of
+       the ban
+   * - count
+     - 600 cells, 1.01% of the 59,153 logic cells; names ``spare_c<N>_<kind>_<i>``, tie nets
+       ``spare_c<N>_tiehi`` and ``spare_c<N>_tielo``
+   * - places
+     - 34 clusters on an 8 by 6 grid over the standard-cell area, 4 at the ends of the pin channels
+       between the banks, in the clock rows, and 2 more in the clock rows
+   * - reach
+     - every logic cell within 17.38 um of a cluster's centre (99% within 15.8 um); the spare report
+       fails above 20 um, where the wire each way reaches about 5 fF, the load of six x1 gates
+   * - start cells moved
+     - none; 216 neighbouring nets were rerouted by the tie routing
+
+The spare report (``make spare-report``) gives the count, the kinds and the largest distance, and
+fails on a spare pin on any net but its cluster's tie nets, an open spare input or a banned kind. The
+scan trace counts unused spare flops apart and requires their clock on a tie net; every other scan
+flop, a used spare included, must be in a chain.
+
+Metal-only ECO
+--------------
+
+``make revc-eco`` starts from revision B's tape-out database and changes wires and vias only. Its
+stages save a database in ``build/revc/db`` and a report in ``build/revc/reports``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - synthesis
+     - revision C's RTL (revision B's patches, then ``eco/revc/rtl.patch``) on the kit update, as
+       revision B's
+   * - compare
+     - revision B's and revision C's synthesized netlists, registers paired by name, at every
+       register input and macro input, each point that differs held in both until the rest is
+       equal: 209 registers change and one is new (the walk turn), and all 64 bank address bits
+       change, so the bank address select is part of the patch
+   * - patch
+     - the gates of ``eco/revc/patch_spec.tcl``, each on the free spare of its kind nearest to its
+       anchor, at named nets of the start netlist; inputs taken off the tie nets; loads moved. The
+       equivalence checker then proves the patched netlist equal to revision C's RTL (``make
+       revc-patch-equivalence``), before any wire changes
+   * - route
+     - only the changed nets, in a scratch design where every other net is special and holds its
+       wiring, spliced back; a changed net that lost no pin keeps its wiring. It fails on a router
+       violation, a pin not reached, a DRC marker, or a held net or a V7, M8, V8 or M9 shape that
+       differs
+   * - check
+     - extraction with the raised rules, setup at SS and hold at FF in both modes, electrical limits
+   * - finish
+     - refuses any cell added, removed, moved or resized, filler included; writes the results and
+       the merged GDS
+
+The patch uses 24 spares and changes 56 nets. The walk turn's spare flop stands on the ungated leaf
+that clocks ``u_lookup.l2_valid`` (``clknet_leaf_123_clk``), between ``u_tracker.fill_valid`` and
+``u_lookup.l2_valid`` in their ``clk`` chain. Its first forms missed setup, because any_port, which
+the arbiter forms from the four ports' requests 120 um west of the grant logic, now decides whether
+a set read wins, and reaches the bank addresses and the fill and port grants. The final form builds
+any_port anew from the ports' send_valid beside the ports, repeats it with two spare buffers, writes
+inv_wins as (inv_valid and not turn) or (inv_valid and no fill and no port), gives the fill and port
+grants (inv_valid and not turn), which equals inv_wins whenever either can be granted, and makes a
+second copy of the select beside the bank address logic from early terms that spare buffers drive
+there. A flop on the pipeline's clock gate was tried and given up: that gate stops in a stall, so the
+flop would miss a reset during a stall, and the proof against the RTL stayed undecided. Three spares
+are passed over because the held wiring of their neighbours shuts their pins in. The runs are in
+``runs/``, section Revision C.
+
+Sign-off and own checks
+-----------------------
+
+``signoff/boaster_atc_revc.toml`` includes the locked limits of the 850 MHz block, takes the raised
+extraction rules and both modes, revision C's RTL and bench as its design (``eco/revc/design.json``),
+the patched netlist as ``files.synth``, and a ``[frozen]`` table from revision B's tape-out database
+keeping base layers (every cell and the filler in place), ports, pins, pin order, outline and the
+clock tree with the walk turn flop excepted, and the layers V7, M8, V8 and M9. ``make
+revision-c-checks`` runs the own checks, each with its failing input: no banned instance, the held
+wiring, equivalence with the walk turn held at its reset value against revision B's RTL with only
+its ID changed, scan trace and shift, four-state simulation with revision C's bench, floorplan and pin
+sides, SLVT share, clock-path slew at every corner and mode, the hand-off views, the comparison
+refusing revision B against itself, the patch proof, the pipeline model's copy, the random test for
+seeds 2 to 100, and the walk tests and seeds that must fail on revision B.
