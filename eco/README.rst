@@ -223,3 +223,14 @@ the reference model, the testbench and the pipeline model, which ``make revb-sou
 model-revb`` apply to copies in ``build/revb``; the stage scripts of ``make revb-eco``, which reuse the
 procedures of ``eco/setup.tcl``; and its own checks (``eco/revb/checks.mk``). The stages and checks
 are described in *Boaster-ATC Specification*, section Revision B, and the runs in ``runs/revb.rst``.
+
+Revision C
+----------
+
+``eco/spares/`` adds the spare cells to revision B's database, and ``eco/revc/`` holds revision C, the
+metal-only ECO made from them: the patches to the RTL, reference model, testbench and pipeline model
+on top of revision B's (``make revc-source``, ``make model-revc``); the patch itself as gates on named
+nets (``patch_spec.tcl``) and the script that puts each on a spare (``patch.tcl``); the route stage that
+holds every other wire (``route*.tcl``, ``held_def.py``); the check and finish stages; and the bench
+targets. They are described in *Boaster-ATC Specification*, section Revision C, and the runs in
+``runs/revc.rst``.
