@@ -6,7 +6,8 @@ fast corner (hold) as the sign-off run or the named stage reports it; overflow i
 count of gcell edges over their adjusted capacity, first pass and final; DRC is the router's count and
 the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 31 is the frozen layout of
 record and run 32 its ECO (runs 24 and 26 were those of release 1.0), run 33 is the 900 MHz
-grade, and run 36 is revision B, a functional ECO of run 32. For an ECO run the overflow
+grade, run 36 is revision B, a functional ECO of run 32, run 37 is revision B's tape-out database
+(run 36 with spare cells) and run 41 is revision C, a metal-only ECO of run 37. For an ECO run the overflow
 is what its incremental global route reads from the frozen database.
 
 .. list-table::
@@ -323,6 +324,54 @@ is what its incremental global route reads from the frozen database.
      - 0, 0
      - die 31,316 um2, cells 10,016 um2, 60.5%
      - *Revision B*
+   * - 37
+     - spare cells added to run 36, whole sign-off (a first run refused the 80 spare flops as sinks
+       added to run 32's clock tree)
+     - +115.5 ps (raised rules)
+     - 0
+     - +6.06 ps (fast)
+     - not run (tie nets routed incrementally)
+     - 0, 0
+     - die 31,316 um2, cells 10,085 um2, 60.8%
+     - *Revision C*
+   * - 38
+     - revision C's first patch forms, stage check after extraction (one proof undecided, two
+       routes left end-of-line violations at spare pins)
+     - -276.8 to -144.7 ps (stage check)
+     - -39,713 to -7,079 ps
+     - +6.1 ps (stage check)
+     - not run (held-wiring route)
+     - 0 or 3, not run
+     - no cell moved
+     - *Revision C*
+   * - 39
+     - revision C, patch forms with repeaters, a split grant and a second select copy, stage check
+     - -212.8 to -24.4 ps (stage check)
+     - -7,782 to -81 ps
+     - +6.1 ps (stage check)
+     - not run (held-wiring route)
+     - 0 or 3, not run
+     - no cell moved
+     - *Revision C*
+   * - 40
+     - revision C, setup met with the walk turn 11 um from its leaf's sinks (clock-path slew 63.5 ps
+       at SS); the flop on the pipeline gate's leaf left the proof undecided
+     - +29.2 ps (stage check)
+     - 0
+     - +6.1 ps (stage check)
+     - not run (held-wiring route)
+     - 0, not run
+     - no cell moved
+     - *Revision C*
+   * - 41
+     - revision C, walk turn 7 um from its leaf's sinks, whole sign-off
+     - +46.6 ps (raised rules)
+     - 0
+     - +6.06 ps (fast)
+     - not run (held-wiring route)
+     - 0, 0
+     - die 31,316 um2, cells 10,085 um2, 60.8%, 0 cells moved, 56 nets rerouted
+     - *Revision C*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the
 figures of the recorded sign-off run, against which each later run is compared.

@@ -59,3 +59,18 @@ boaster_atc_revb,setup_slack_ns,0.115473
 boaster_atc_revb,synth_cells,48254
 boaster_atc_revb,timed_endpoints,72134
 boaster_atc_revb,wire_length_um,663658
+boaster_atc_revc,bench_hit_latency_cycles,5
+boaster_atc_revc,bench_hit_lookups_pct,100
+boaster_atc_revc,cell_area_um2,10084.5
+boaster_atc_revc,core_area_um2,28289.2
+boaster_atc_revc,die_area_um2,31315.8
+boaster_atc_revc,excepted_endpoints,30044
+boaster_atc_revc,exceptions,15
+boaster_atc_revc,hold_slack_ns,0.006063
+boaster_atc_revc,max_delays_ns,1.176
+boaster_atc_revc,period_ns,1.176
+boaster_atc_revc,power_mw,57.2279
+boaster_atc_revc,setup_slack_ns,0.046561
+boaster_atc_revc,synth_cells,59753
+boaster_atc_revc,timed_endpoints,72139
+boaster_atc_revc,wire_length_um,664835
