@@ -62,6 +62,10 @@ $(REVC_STAMP): revc-start
 
 revc-patch: $(REVC_DB)/1_patch.odb
 
+# the patch stage writes these beside its database
+$(REVC_DB)/1_patch.def $(REVC_DB)/1_patch.v $(REVC_DB)/changed_nets.txt $(REVC_DB)/used_spares.txt: $(REVC_DB)/1_patch.odb
+	test -s $@
+
 $(REVC_DB)/1_patch.odb: $(REVC_STAMP) $(REVC_POINTS) eco/revc/patch.tcl eco/revc/patch_spec.tcl eco/setup.tcl
 	mkdir -p $(REVC_DB) $(REVC_OUT)/logs
 	rm -f $(REVC_OUT)/reports/1_patch.rpt
