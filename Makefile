@@ -99,7 +99,7 @@ revision-b-checks:
 revision-c-checks:
 	status=0; \
 	for target in revc-checks revc-compare-bad revc-patch-equivalence model-revc model-revc-bad revc-random \
-	  revc-bench-on-revb-bad revc-random-on-revb-bad revc-route-held-bad; do \
+	  revc-bench-on-revb-bad revc-random-on-revb-bad revc-stale-mutant-bad revc-route-held-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "revision C check $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -80,3 +80,22 @@ revc-bench-on-revb-bad: $(REVC_BENCH_OUT)/revb/obj/bench
 	$(call revc_shows,walk_fills,its request left) \
 	$(call revc_shows,check48,ID of revision C reads) \
 	test $$status -eq 0 && echo "revision C's tests fail on revision B's RTL, each on its own check"
+
+# The sign-off's mutant 22 of revision C (u_tracker.g_entry[20].stale stuck at 0) survived the first
+# bench; the stale_entries pass must fail on a copy of the RTL with it.
+REVC_STALE_COPY := $(REVC_BENCH_OUT)/stale_mutant
+
+$(REVC_STALE_COPY)/obj/bench: $(REVC_SOURCE)/rtl.applied $(REVC_SOURCE)/bench.applied
+	rm -rf $(REVC_STALE_COPY)/rtl && mkdir -p $(REVC_STALE_COPY) && cp -r $(REVC_SOURCE)/rtl $(REVC_STALE_COPY)/rtl
+	sed -i -e 's/(stale | stale_set\[index\])/(((index == 20) ? 1'"'"'b0 : stale) | stale_set[index])/' \
+	  -e 's/= stale;/= (index == 20) ? 1'"'"'b0 : stale;/' $(REVC_STALE_COPY)/rtl/atc_tracker.sv
+	test "$$(diff $(REVC_SOURCE)/rtl/atc_tracker.sv $(REVC_STALE_COPY)/rtl/atc_tracker.sv | grep -c '^>')" -eq 2
+	$(call revc_verilate,$(REVC_STALE_COPY),$(subst $(REVC_SOURCE)/rtl/,$(REVC_STALE_COPY)/rtl/,$(revc_rtl_files)) \
+	  $(revc_bench_files))
+
+.PHONY: revc-stale-mutant-bad
+revc-stale-mutant-bad: $(REVC_STALE_COPY)/obj/bench
+	$(call revc_run,$<,+test=completion +then=stale_entries,$(REVC_STALE_COPY)/stale_entries.log); \
+	  if $(call revc_passed,$(REVC_STALE_COPY)/stale_entries.log); then \
+	    echo "stale_entries passed on the copy with entry 20's stale bit stuck at 0"; exit 1; fi
+	grep -m 2 'BENCH ERROR.*Translation Request' $(REVC_STALE_COPY)/stale_entries.log

@@ -65,7 +65,7 @@
       "+test=workload",
       "+test=miss_merge",
       "+test=upgrade +then=park48",
-      "+test=completion",
+      "+test=completion +then=stale_entries",
       "+test=full +then=toggle48",
       "+test=fill_burst +then=walk_fills",
       "+test=invalidate +then=walk_traffic",

@@ -43,7 +43,7 @@
        expect_register(REG_CTRL, 32'h0000_001f, '1, "CTRL after reset");
        apb_write(REG_CTRL, 32'h0000_003f);
        expect_register(REG_CTRL, 32'h0000_003f, '1, "CTRL with bit 5 written");
-@@ -2191,6 +2218,362 @@
+@@ -2191,6 +2218,462 @@
        set_check48(0);
      endtask
  
@@ -403,15 +403,116 @@
 +      check_counters(1, 1, 1, 0);
 +    endtask
 +
++    // Every entry waits for a page of one PASID when a full-range
++    // invalidation of that PASID marks it stale. The completions come after
++    // the walk in the first round and while it runs in the second, so a fill
++    // that wrote the cache would outlast the clears of its set.
++    task test_stale_entries();
++      page_t pages[$];
++      logic [23:0] tags[$];
++      int entries[$];
++      int treqs_before[$];
++      bit waiting[TRACKER_DEPTH];
++      logic [19:0] pasid;
++      page_key_t key;
++      finished_t result;
++      longint unsigned baseline;
++      longint unsigned icpl_edge;
++      logic [31:0] merges;
++      logic [31:0] value;
++      int done;
++      int requests;
++
++      for (int round = 0; round < 2; round++) begin
++        pasid = 20'h05e50 + 20'(round);
++        pages.delete();
++        tags.delete();
++        entries.delete();
++        treqs_before.delete();
++        foreach (waiting[e]) waiting[e] = 0;
++
++        // one miss for each entry
++        completion_hold = 1;
++        baseline = u_model.tally.treqs;
++        for (int i = 0; i < TRACKER_DEPTH; i++) begin
++          pages.push_back(make_page(1'b1, pasid, 37'h7_1000 + 37'(i), 8'(i * 5 + 3)));
++          tags.push_back(send(i % ENGINES, pages[i], ACCESS_READ));
++        end
++        wait_treqs(baseline + TRACKER_DEPTH);
++        foreach (pages[i]) begin
++          key = page_key(pages[i]);
++          entries.push_back(u_model.open_treq_of_key.exists(key) ? u_model.open_treq_of_key[key] : -1);
++          if (entries[i] >= 0 && entries[i] < TRACKER_DEPTH) waiting[entries[i]] = 1;
++        end
++        foreach (waiting[e])
++          if (!waiting[e]) report_error($sformatf("round %0d: entry %0d waits for no page of PASID %h", round, e, pasid));
++        apb_read(REG_STATUS, value);
++        if (value[13:8] != 6'(TRACKER_DEPTH))
++          report_error($sformatf("round %0d: STATUS shows %0d live entries", round, value[13:8]));
++
++        // new frames, then the invalidation
++        foreach (pages[i])
++          remap_page(pages[i].pasid_valid, pages[i].pasid, pages[i].va, 44'(random32()) ^ (44'(random32()) << 20),
++                     PERM_RWX);
++        done = u_model.completed_invalidations.size();
++        invalidate(1'b1, pasid, 1'b0, 1'b1, ALL_PAGES);
++        for (int i = 0; i < 200 && u_model.unfinished_invalidations() == 0; i++) step();
++        if (u_model.unfinished_invalidations() == 0) report_error("Invalidate Request not taken within 200 cycles");
++        step(INV_TO_WALK);
++        if (round == 0) step(2 * WALK_IDLE_LOW);
++
++        // a second read of every page joins its stale entry
++        apb_read(REG_MERGE_COUNT, merges);
++        foreach (pages[i]) tags.push_back(send((i + 1) % ENGINES, pages[i], ACCESS_READ));
++        value = merges;
++        for (int i = 0; i < 40 && value != merges + TRACKER_DEPTH; i++) apb_read(REG_MERGE_COUNT, value);
++        if (value != merges + TRACKER_DEPTH)
++          report_error($sformatf("round %0d: %0d of %0d reads merged behind stale entries", round, value - merges,
++                                 TRACKER_DEPTH));
++        if (u_model.tally.treqs != baseline + TRACKER_DEPTH)
++          report_error($sformatf("round %0d: %0d Translation Requests for %0d pages that each have a live entry",
++                                 round, u_model.tally.treqs - baseline, TRACKER_DEPTH));
++        if (u_model.completed_invalidations.size() != done)
++          report_error($sformatf("round %0d: Invalidate Completion sent while stale entries wait", round));
++
++        completion_hold = 0;
++        wait_invalidations(done + 1, 4000);
++        wait_idle();
++        if (u_model.completed_invalidations.size() <= done) return;
++        icpl_edge = u_model.completed_invalidations[done].icpl_edge;
++        foreach (tags[i]) begin
++          expect_cause(tags[i], CAUSE_NONE, $sformatf("round %0d: read of a stale entry's page", round));
++          if (u_model.outcome(tags[i], result) && result.leave_edge >= icpl_edge)
++            report_error($sformatf("round %0d: read %h of page %0d left at edge %0d, at or after the Invalidate Completion at edge %0d",
++                                   round, tags[i], i % TRACKER_DEPTH, result.leave_edge, icpl_edge));
++        end
++
++        // A word cached from a stale entry would hit here.
++        foreach (pages[i]) treqs_before.push_back(u_model.treq_count(page_key(pages[i])));
++        tags.delete();
++        foreach (pages[i]) tags.push_back(send(i % ENGINES, pages[i], ACCESS_READ));
++        wait_idle();
++        foreach (pages[i]) begin
++          requests = u_model.treq_count(page_key(pages[i])) - treqs_before[i];
++          if (requests != 1)
++            report_error($sformatf("round %0d: page %0d, stale in entry %0d, sent %0d Translation Requests when read after the Invalidate Completion, 1 expected",
++                                   round, i, entries[i], requests));
++          expect_cause(tags[i], CAUSE_NONE, $sformatf("round %0d: read after the Invalidate Completion", round));
++        end
++      end
++      check_counters(1, 0, 1, 0);
++    endtask
++
      // both resets together at their minimum lengths from the first edge,
      // then the test
      task run();
-@@ -2229,6 +2612,8 @@
+@@ -2229,6 +2712,9 @@
          "check48": test_check48();
          "park48": test_park48();
          "toggle48": test_toggle48();
 +        "walk_traffic": test_walk_traffic();
 +        "walk_fills": test_walk_fills();
++        "stale_entries": test_stale_entries();
          default: report_error($sformatf("unknown test %s", test_name));
        endcase
      endtask
