@@ -42,9 +42,14 @@ liberty_names_itself = for lib in $(1)/boaster_atc_*_*.lib; do \
 VIEWS_900MHZ_DEF ?= $(grade_results)/6_final.def
 VIEWS_900MHZ_GDS ?= $(grade_results)/6_final.gds
 
-# revision B is an ECO on the eco layout and is extracted as the eco is
-VIEWS_REVB_DEF ?= build/revb/results/revb_final.def
-VIEWS_REVB_GDS ?= build/revb/results/revb_final.gds
+# revision B is an ECO on the eco layout and is extracted as the eco is; its hand-off is the tape-out
+# database, run 36 with its spare cells
+VIEWS_REVB_DEF ?= build/spares/results/revb_spares.def
+VIEWS_REVB_GDS ?= build/spares/results/revb_spares.gds
+
+# revision C changes the metal of revision B's tape-out database alone
+VIEWS_REVC_DEF ?= build/revc/results/revc_final.def
+VIEWS_REVC_GDS ?= build/revc/results/revc_final.gds
 
 # hand-off of one database: $(1) name, $(2) DEF, $(3) GDS, $(4) layer RC, $(5) extraction rules, $(6) the
 # constraints of each mode as constraints/NAME_MODE.sdc, by NAME
@@ -73,15 +78,16 @@ define write_views
 	done
 endef
 
-.PHONY: views views-frozen views-eco views-900mhz views-revb views-check-bad
+.PHONY: views views-frozen views-eco views-900mhz views-revb views-revc views-check-bad
 
-# The four hand-offs. The eco keeps the outline and pins, the 900 MHz grade keeps them from the 850 MHz
-# layout and revision B from the eco, so the abstracts may differ in obstructions only. The comparison
-# must then refuse an abstract with one pin moved.
-views: views-frozen views-eco views-900mhz views-revb
+# The five hand-offs. The eco keeps the outline and pins, the 900 MHz grade keeps them from the 850 MHz
+# layout, revision B from the eco and revision C from revision B, so the abstracts may differ in
+# obstructions only. The comparison must then refuse an abstract with one pin moved.
+views: views-frozen views-eco views-900mhz views-revb views-revc
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/eco/boaster_atc.lef
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/900mhz/boaster_atc.lef
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/eco/boaster_atc.lef $(VIEWS_OUT)/revb/boaster_atc.lef
+	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/revb/boaster_atc.lef $(VIEWS_OUT)/revc/boaster_atc.lef
 	$(MAKE) --no-print-directory views-check-bad
 
 views-frozen: $(VIEWS_FROZEN_GDS) $(VIEWS_FROZEN_DEF) flow/views.tcl
@@ -95,6 +101,9 @@ views-900mhz: $(VIEWS_900MHZ_GDS) $(VIEWS_900MHZ_DEF) $(KIT_UPDATE)/banned_cells
 
 views-revb: $(VIEWS_REVB_GDS) $(VIEWS_REVB_DEF) $(KIT_UPDATE)/banned_cells.txt flow/views.tcl
 	$(call write_views,revb,$(VIEWS_REVB_DEF),$(VIEWS_REVB_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES),boaster_atc)
+
+views-revc: $(VIEWS_REVC_GDS) $(VIEWS_REVC_DEF) $(KIT_UPDATE)/banned_cells.txt flow/views.tcl
+	$(call write_views,revc,$(VIEWS_REVC_DEF),$(VIEWS_REVC_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES),boaster_atc)
 
 # Bad inputs, each of which must be refused: a copy of the frozen abstract with one pin moved, the
 # constraints of each mode as read, a written SDC less its derates, and a slow view under a fast name.

@@ -39,8 +39,8 @@ revb_needs = for file in $(1); do test -s $$file || { echo "missing $$file"; exi
 revb-checks:
 	status=0; \
 	for target in revb-banned revb-banned-bad revb-placement revb-placement-bad revb-equivalence \
-	  revb-equivalence-bad revb-scan-trace revb-scan-mixed-bad revb-scan-unchained-bad spare-report spare-report-bad \
-	  revb-own-checks revb-views; do \
+	  revb-equivalence-bad revb-equivalence-full revb-equivalence-full-bad revb-scan-trace revb-scan-mixed-bad \
+	  revb-scan-unchained-bad spare-report spare-report-bad revb-own-checks revb-views; do \
 	  $(revb_make) $$target || { echo "revision B check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
