@@ -3,7 +3,38 @@ Releases
 
 Each release names the commit that was released, the clean rebuild that showed the databases come
 from the committed files alone, the sign-off runs and the CI run. The excerpts of the release runs are
-in ``runs/release_1.0.txt`` to ``runs/release_1.3.txt``.
+in ``runs/release_1.0.txt`` to ``runs/release_1.4.txt``.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 4829d30. It adds spare cells to revision B's database (run 37, revision B's
+tape-out database, which replaces run 36 at the top) and revision C (run 41), a metal-only ECO of it,
+with their sign-offs, own checks and hand-offs. The other databases stay as they were.
+
+``make signoff`` from a clean clone of commit 266a867, whose layout stages are those of 4829d30 (the
+later commits change the bench's stale_entries test, the own checks, the hand-off script and
+documents), rebuilt all five layouts bit for bit (the same final DEFs as runs 31, 32, 33, 37 and 41)
+and gave SIGNOFF PASS for the frozen configuration (28 checks), the ECO (29), the 900 MHz grade
+(28), revision B's tape-out database (29) and revision C (29), ``record`` included in each; that
+clone stood alone, so its runs compared no lock. To land in time, its own checks ran as the same
+targets side by side in that clone rather than one after another in the ``signoff`` recipe, which
+was stopped after the last sign-off: ``own-checks``, ``eco-checks`` and ``grade-checks`` at 266a867
+passed; ``revision-b-checks`` and ``revision-c-checks`` ran after the clone was brought to 4829d30
+and both passed (exit 0): revision B's checks with its full-output proof against revision A's RTL
+with only the ID changed, revision C's checks with its proof against revision B's RTL with only the ID
+changed (EQUIVALENT, 79 s) and the walk turn held at 1 refused (the designs differ at a bank address
+bit after 570 frames, 593 s), the patch proof, the pipeline model's copy and its failing copies,
+seeds 2 to 100 all passing on revision C and exactly 50, 89, 90 and 94 failing on revision B, the walk
+and stale-entry tests failing where they must.
+
+``signoff run --release`` in the project's own checkout, where the lock is compared, gave SIGNOFF
+PASS for revision C (30 checks, at commit 21cb090) and for revision B's tape-out database (30 checks,
+at commit 266a867), both on the layouts of release 1.4 and before the stale_entries test was added to
+revision C's bench; excerpt in ``runs/release_1.4.txt``. With that test, the sign-off's design, bench,
+coverage and mutants on revision C pass with 30 of 30 mutants (``build/signoff/revc_mutants``). CI
+(``.ci/run``) passed in a fresh clone of 99e6e54 with an empty HOME: 9 passed, 0 failed, in 15.0
+minutes (the new step ``ci-revc`` validates revision C's configuration and runs its bench).
 
 Release 1.3
 -----------

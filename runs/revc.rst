@@ -116,3 +116,20 @@ lines / branches / mutants       100% / 99.67% / 30   100% / 99.68% / 29 of 30 (
 The setup loss against run 37 is the walk turn's path from any_port into the bank address select,
 which revision C's rule adds; the own check's +22.1 ps and the sign-off's +46.6 ps differ as run 36's
 did (+108.0 against +115.5 ps).
+
+Own checks
+----------
+
+``make revision-c-checks`` in a clean clone at commit 4829d30 passed (exit 0): no banned instance in
+59,762 (run 32's 574 BUFx3 refused); 56 nets rewired, all of them listed as changed, and a moved held
+segment refused; the final netlist with the walk turn held at 0 equal to revision B's RTL with only the
+ID changed to 0x4154_4303, every output bit compared (EQUIVALENT in 79 s; 16 s in the project
+checkout), and held at 1 refused (the designs differ at a bank address bit after 570 frames, 593 s
+of a 600 s budget); 13,873 scan flops in 8 chains, the walk turn in its ``clk`` chain, 79 spare flops
+apart with their clocks tied low, and the walk turn left out of its chain or a chained flop cut out
+refused; scan shift, four-state with revision C's bench, floorplan and pin sides, SLVT 6.0%, clock-path
+slew 56.2 ps at SS in both modes (u_tracker.fill_valid's pin on the walk turn's leaf), the hand-off with
+the same outline and pins; the comparison refusing revision B against itself; the patch proof; the
+pipeline model's copy and its four failing copies; seeds 2 to 100 all passing, and on revision B's RTL
+exactly 50, 89, 90 and 94 failing; the walk tests and the stale-entry test failing on revision B's RTL
+and on the copy with ``u_tracker.g_entry[20].stale`` stuck at 0.
