@@ -16,8 +16,10 @@ REVC_BASE ?= $(ECO_RESULTS)/eco_final
 REVC_CHECK_THREADS ?= 2
 REVC_EQ_THREADS ?= 8
 REVC_STEP_TIMEOUT ?= 3600
-# the bad input has to reach a walk with a port waiting, which took the prover 1,299 s
-REVC_EQ_BAD_BUDGET_S ?= 3000
+# The prover looks for a trace only after its search for a proof has spent most of the budget, so the
+# bad input is refused late: at 593 s of 600, 1,299 s of 1,800 and 2,368 s of 3,000, and not at all
+# within 400.
+REVC_EQ_BAD_BUDGET_S ?= 1800
 
 # the walk turn: its role in the used spares, and the RTL name that the proof copy gives its flop
 REVC_TURN_ROLE := walk_turn
@@ -148,7 +150,7 @@ revc_held_equivalence = \
 revc-equivalence:
 	mkdir -p $(REVC_CHECKS)
 	$(call revc_held_equivalence,0,$(REVC_CHECKS)/equivalence,1800) > $(REVC_CHECKS)/equivalence.log 2>&1; \
-	  status=$$?; grep "^Verdict: \|^equivalence: \|^the ID\|^>\|^missing" $(REVC_CHECKS)/equivalence.log; test $$status -eq 0
+	  status=$$?; grep "^equivalence: \|^the ID\|^>\|^missing" $(REVC_CHECKS)/equivalence.log; test $$status -eq 0
 	rm $(REVC_CHECKS)/equivalence_inputs/held_0.v
 
 # with the walk turn held at 1 the set reads give way, and the prover must show a difference
@@ -156,7 +158,7 @@ revc-equivalence-bad:
 	mkdir -p $(REVC_CHECKS)
 	$(call revc_held_equivalence,1,$(REVC_CHECKS)/equivalence_bad,$(REVC_EQ_BAD_BUDGET_S)) \
 	  > $(REVC_CHECKS)/equivalence_bad.log 2>&1; \
-	  status=$$?; grep "^Verdict: \|^equivalence: \|^the ID\|^missing" $(REVC_CHECKS)/equivalence_bad.log; test $$status -ne 0
+	  status=$$?; grep "^equivalence: \|^the ID\|^missing" $(REVC_CHECKS)/equivalence_bad.log; test $$status -ne 0
 	grep -q "^equivalence: exit 1, " $(REVC_CHECKS)/equivalence_bad.log
 	grep -q "^equivalence: .* differs after" $(REVC_CHECKS)/equivalence_bad.log
 	rm $(REVC_CHECKS)/equivalence_inputs/held_1.v
@@ -169,7 +171,7 @@ REVB_FULL_SELECT ?= *u_registers.ctrl\[5\]*
 REVB_FULL_ID_BEFORE := 4154_4301
 REVB_FULL_ID_AFTER := 4154_4302
 REVB_FULL_BUDGET_S ?= 1200
-# the bit of the ID that revision B's check against revision A leaves out
+# one of the two read data bits that revision B's check against revision A's netlist leaves out
 REVB_FULL_BAD_PORT ?= apb_prdata[0]
 
 revb_full_inputs = $(REVB_FULL_CHECKS)/equivalence_full_inputs
@@ -188,13 +190,13 @@ revb-equivalence-full:
 	timeout 600 tclsh scripts/tie_register.tcl $(REVB_FULL_NETLIST) '$(REVB_FULL_SELECT)' 0 $(revb_full_inputs)/held.v
 	$(call revb_held_equivalence,$(revb_full_inputs)/held.v,$(REVB_FULL_CHECKS)/equivalence_full) \
 	  > $(REVB_FULL_CHECKS)/equivalence_full.log 2>&1; \
-	  status=$$?; grep "^Verdict: \|^equivalence: \|^the ID\|^>\|^missing" $(REVB_FULL_CHECKS)/equivalence_full.log; \
+	  status=$$?; grep "^equivalence: \|^the ID\|^>\|^missing" $(REVB_FULL_CHECKS)/equivalence_full.log; \
 	  test $$status -eq 0
 	rm $(revb_full_inputs)/held.v
 
 # The same copy with bit 0 of the read data inverted at its port must be refused at that bit. CTRL[5]
 # held at 1, and the select inverted as in the check against revision A's netlist, both ended undecided
-# after 3,600 s, as the prover finds no trace to a request above 48 bits.
+# after 3,600 s, as the prover found no trace to a request canonical in 57 bits but not in 48.
 revb-equivalence-full-bad:
 	$(call revc_needs,$(REVB_FULL_NETLIST))
 	mkdir -p $(revb_full_inputs)
@@ -205,7 +207,7 @@ revb-equivalence-full-bad:
 	rm $(revb_full_inputs)/held_bad.v
 	$(call revb_held_equivalence,$(revb_full_inputs)/inverted.v,$(REVB_FULL_CHECKS)/equivalence_full_bad) \
 	  > $(REVB_FULL_CHECKS)/equivalence_full_bad.log 2>&1; \
-	  status=$$?; grep "^Verdict: \|^equivalence: \|^the ID\|^missing" $(REVB_FULL_CHECKS)/equivalence_full_bad.log; \
+	  status=$$?; grep "^equivalence: \|^the ID\|^missing" $(REVB_FULL_CHECKS)/equivalence_full_bad.log; \
 	  test $$status -ne 0
 	grep -q "^equivalence: exit 1, " $(REVB_FULL_CHECKS)/equivalence_full_bad.log
 	grep -qF "equivalence: $(REVB_FULL_BAD_PORT) differs after" $(REVB_FULL_CHECKS)/equivalence_full_bad.log
