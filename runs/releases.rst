@@ -8,11 +8,11 @@ in ``runs/release_1.0.txt`` to ``runs/release_1.4.txt``.
 Release 1.4
 -----------
 
-Release 1.4 is commit 4829d30. It adds spare cells to revision B's database (run 37, revision B's
+Release 1.4 is commit 5a326eb. It adds spare cells to revision B's database (run 37, revision B's
 tape-out database, which replaces run 36 at the top) and revision C (run 41), a metal-only ECO of it,
 with their sign-offs, own checks and hand-offs. The other databases stay as they were.
 
-``make signoff`` from a clean clone of commit 266a867, whose layout stages are those of 4829d30 (the
+``make signoff`` from a clean clone of commit 266a867, whose layout stages are those of 5a326eb (the
 later commits change the bench's stale_entries test, the own checks, the hand-off script and
 documents), rebuilt all five layouts bit for bit (the same final DEFs as runs 31, 32, 33, 37 and 41)
 and gave SIGNOFF PASS for the frozen configuration (28 checks), the ECO (29), the 900 MHz grade
@@ -20,8 +20,9 @@ and gave SIGNOFF PASS for the frozen configuration (28 checks), the ECO (29), th
 clone stood alone, so its runs compared no lock. To land in time, its own checks ran as the same
 targets side by side in that clone rather than one after another in the ``signoff`` recipe, which
 was stopped after the last sign-off: ``own-checks``, ``eco-checks`` and ``grade-checks`` at 266a867
-passed; ``revision-b-checks`` and ``revision-c-checks`` ran after the clone was brought to 4829d30
-and both passed (exit 0): revision B's checks with its full-output proof against revision A's RTL
+passed; ``revision-b-checks`` and ``revision-c-checks`` ran after the clone was brought to 4829d30, whose
+files differ from 5a326eb only in the lines the equivalence checks print and the default budget of
+revision C's failing input (run there with 600 s), and both passed (exit 0): revision B's checks with its full-output proof against revision A's RTL
 with only the ID changed, revision C's checks with its proof against revision B's RTL with only the ID
 changed (EQUIVALENT, 79 s) and the walk turn held at 1 refused (the designs differ at a bank address
 bit after 570 frames, 593 s), the patch proof, the pipeline model's copy and its failing copies,
