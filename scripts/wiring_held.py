@@ -126,19 +126,25 @@ def by_name(texts):
     return {name: (header, wiring) for name, header, wiring in map(split_statement, texts)}
 
 
+def read_names(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("changed", help="nets whose wiring may differ, one name a line")
+    parser.add_argument("--new", help="nets that only the final DEF has, one name a line")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files that define the vias")
     parser.add_argument("--layers", nargs="*", default=[], help="layers on which no wiring may change")
     arguments = parser.parse_args()
 
     sections = ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS")
     try:
-        with open(arguments.changed) as handle:
-            allowed = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+        allowed = read_names(arguments.changed)
+        listed_new = read_names(arguments.new) if arguments.new else set()
         start = statements(arguments.start, sections)
         final = statements(arguments.final, sections)
         vias = via_layers(arguments.lef, start["VIAS"] + final["VIAS"])
@@ -153,6 +159,11 @@ def main():
             after = [piece for piece in final_nets[name][1] if piece_layers(piece, vias) & held_layers]
             if before != after:
                 frozen_changes.append(name)
+        only_final = set(final_nets) - set(start_nets)
+        new = sorted(listed_new & only_final)
+        for name in new:
+            if any(piece_layers(piece, vias) & held_layers for piece in final_nets[name][1]):
+                frozen_changes.append(name)
     except (OSError, ValueError, IndexError, StopIteration, Unreadable) as error:
         print(f"FAIL cannot compare: {error}")
         sys.exit(1)
@@ -165,8 +176,10 @@ def main():
         names = sorted(name for name in set(start_special) | set(final_special)
                        if start_special.get(name) != final_special.get(name))
         failures.append(f"special nets differ: {' '.join(names)}")
-    for name in sorted(set(start_nets) ^ set(final_nets)):
-        failures.append(f"net {name} is only in the {'start' if name in start_nets else 'final'} DEF")
+    for name in sorted(set(start_nets) - set(final_nets)):
+        failures.append(f"net {name} is only in the start DEF")
+    for name in sorted(only_final - listed_new):
+        failures.append(f"net {name} is only in the final DEF and is not listed as new")
 
     changed = []
     for name in sorted(set(start_nets) & set(final_nets)):
@@ -182,10 +195,17 @@ def main():
     print(f"nets: {len(start_nets)} in {arguments.start}, {len(final_nets)} in {arguments.final}")
     print(f"special nets compared: {len(start_special)}, held layers: {' '.join(sorted(held_layers)) or 'none'}")
     print(f"nets that differ: {len(changed)}, of {len(allowed)} listed as changed")
+    print(f"nets only in the final DEF: {len(only_final)}, listed as new: {len(listed_new)}")
     for name in changed:
         print(f"changed {name}{'' if name in allowed else ' (not listed)'}")
-    for name in sorted(allowed - set(changed)):
+    for name in new:
+        print(f"new {name}")
+    for name in sorted(allowed - set(changed) - only_final):
         print(f"listed but unchanged {name}")
+    for name in sorted(listed_new & set(start_nets)):
+        print(f"listed as new but in the start DEF {name}")
+    for name in sorted(listed_new - set(start_nets) - set(final_nets)):
+        print(f"listed as new but not in the final DEF {name}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

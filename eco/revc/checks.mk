@@ -8,7 +8,6 @@ include tools/held_equivalence.mk
 
 REVC_FINAL ?= build/revc/results/revc_final
 REVC_CHECKS ?= build/revc/checks
-REVC_TAPEOUT ?= build/spares/results/revb_spares
 REVC_USED_SPARES ?= build/revc/db/used_spares.txt
 REVC_CHANGED_NETS ?= build/revc/db/changed_nets.txt
 REVC_RTL_BEFORE ?= build/revb/source/rtl
@@ -49,15 +48,15 @@ revc_id_changed = $(call revc_needs,$(1)/atc_registers.sv); \
 # the RTL files of a copy, package first, as synthesis reads them
 revc_rtl_of = $(patsubst rtl/%,$(1)/%,$(SYNTH_RTL))
 
-.PHONY: revc-checks revc-banned revc-banned-bad revc-held revc-held-bad revc-equivalence revc-equivalence-bad \
-  revc-scan-trace revc-scan-turn-bad revc-scan-unchained-bad revc-own-checks revc-clock-slew revc-views \
-  revb-equivalence-full revb-equivalence-full-bad
+.PHONY: revc-checks revc-banned revc-banned-bad revc-held revc-held-bad revc-held-new-bad revc-equivalence \
+  revc-equivalence-bad revc-scan-trace revc-scan-turn-bad revc-scan-unchained-bad revc-own-checks revc-clock-slew \
+  revc-views revb-equivalence-full revb-equivalence-full-bad
 
 # every check of revision C, each with its failing input; every part runs
 revc-checks:
 	status=0; \
-	for target in revc-banned revc-banned-bad revc-held revc-held-bad revc-equivalence revc-equivalence-bad \
-	  revc-scan-trace revc-scan-turn-bad revc-scan-unchained-bad revc-own-checks revc-views; do \
+	for target in revc-banned revc-banned-bad revc-held revc-held-bad revc-held-new-bad revc-equivalence \
+	  revc-equivalence-bad revc-scan-trace revc-scan-turn-bad revc-scan-unchained-bad revc-own-checks revc-views; do \
 	  started=$$(date +%s); \
 	  $(revc_make) $$target || { echo "revision C check $$target failed"; status=1; }; \
 	  echo "revision C check $$target: $$(( $$(date +%s) - started )) s"; \
@@ -90,42 +89,46 @@ revc-banned-bad:
 
 # held wiring
 
-# The nets that the change creates are declared empty in a copy of the tape-out DEF, $(1), so that the
-# comparison takes them as changed nets of the list. A new net that the list lacks is still only in
-# the final DEF and fails.
-revc_declared_start = $(call revc_needs,$(REVC_TAPEOUT).def $(REVC_CHANGED_NETS)); \
-  awk 'FNR == 1 { pass++ } \
-       pass == 1 { if (NF) listed[$$1] = 1; next } \
-       pass == 2 { if (/^NETS /) inside = 1; else if (/^END NETS/) inside = 0; \
-                   else if (inside && $$1 == "-") present[$$2] = 1; next } \
-       /^NETS / { for (name in listed) if (!(name in present)) added[++count] = name; \
-                  print "NETS " $$2 + count " ;"; next } \
-       /^END NETS/ { for (number = 1; number <= count; number++) print "    - " added[number] " ;" } \
-       { print }' $(REVC_CHANGED_NETS) $(REVC_TAPEOUT).def $(REVC_TAPEOUT).def > $(1)
+# The final DEF is compared with the tape-out DEF as it stands. The patch creates a net only under the
+# prefix revc_, so the changed nets of that prefix are the nets that only the final DEF may have.
+revc_new_nets = $(call revc_needs,$(REVC_CHANGED_NETS)); sed -n '/^revc_/p' $(REVC_CHANGED_NETS) > $(1)
 
 revc-held:
-	$(call revc_needs,$(revc_def))
+	$(call revc_needs,$(revc_def) $(REVC_START).def)
 	mkdir -p $(REVC_CHECKS)/held
-	$(call revc_declared_start,$(REVC_CHECKS)/held/start.def)
-	$(call revc_held_check,$(REVC_CHECKS)/held/start.def,$(revc_def),$(REVC_CHANGED_NETS)) \
+	$(call revc_new_nets,$(REVC_CHECKS)/held/new_nets.txt)
+	$(call revc_held_check,$(REVC_START).def,$(revc_def),$(REVC_CHANGED_NETS)) --new $(REVC_CHECKS)/held/new_nets.txt \
 	  > $(REVC_CHECKS)/held/held.log 2>&1; \
-	  status=$$?; grep -v "^changed \|^listed but" $(REVC_CHECKS)/held/held.log; rm $(REVC_CHECKS)/held/start.def; \
-	  test $$status -eq 0
+	  status=$$?; grep -v "^changed \|^new \|^listed but" $(REVC_CHECKS)/held/held.log; test $$status -eq 0
 
 # the final DEF with one wire of a held net moved by a track must be refused by that net's name
 revc-held-bad:
-	$(call revc_needs,$(revc_def))
+	$(call revc_needs,$(revc_def) $(REVC_START).def)
 	mkdir -p $(REVC_CHECKS)/held_bad
-	$(call revc_declared_start,$(REVC_CHECKS)/held_bad/start.def)
+	$(call revc_new_nets,$(REVC_CHECKS)/held_bad/new_nets.txt)
 	timeout 600 python3 tests/cases/held_wiring_disturbed.py $(revc_def) held $(REVC_CHANGED_NETS) \
 	  $(REVC_CHECKS)/held_bad/held.def > $(REVC_CHECKS)/held_bad/held.txt
 	cat $(REVC_CHECKS)/held_bad/held.txt
-	$(call revc_held_check,$(REVC_CHECKS)/held_bad/start.def,$(REVC_CHECKS)/held_bad/held.def,$(REVC_CHANGED_NETS)) \
-	  > $(REVC_CHECKS)/held_bad/held.log 2>&1; \
-	  status=$$?; rm $(REVC_CHECKS)/held_bad/held.def $(REVC_CHECKS)/held_bad/start.def; \
-	  grep "^FAIL" $(REVC_CHECKS)/held_bad/held.log; test $$status -eq 1
+	$(call revc_held_check,$(REVC_START).def,$(REVC_CHECKS)/held_bad/held.def,$(REVC_CHANGED_NETS)) \
+	  --new $(REVC_CHECKS)/held_bad/new_nets.txt > $(REVC_CHECKS)/held_bad/held.log 2>&1; \
+	  status=$$?; rm $(REVC_CHECKS)/held_bad/held.def; grep "^FAIL" $(REVC_CHECKS)/held_bad/held.log; test $$status -eq 1
 	grep -q "^FAIL net $$(cut -d' ' -f1 $(REVC_CHECKS)/held_bad/held.txt) is held, but its wiring differs" \
 	  $(REVC_CHECKS)/held_bad/held.log
+
+# the real final DEF with the first new net left off the list of new nets must be refused by that net's name
+revc-held-new-bad:
+	$(call revc_needs,$(revc_def) $(REVC_START).def)
+	mkdir -p $(REVC_CHECKS)/held_new_bad
+	$(call revc_new_nets,$(REVC_CHECKS)/held_new_bad/all_new_nets.txt)
+	head -1 $(REVC_CHECKS)/held_new_bad/all_new_nets.txt > $(REVC_CHECKS)/held_new_bad/left_out.txt
+	test -s $(REVC_CHECKS)/held_new_bad/left_out.txt || { echo "no new net to leave off the list"; exit 1; }
+	sed 1d $(REVC_CHECKS)/held_new_bad/all_new_nets.txt > $(REVC_CHECKS)/held_new_bad/new_nets.txt
+	echo "left off the list of new nets: $$(cat $(REVC_CHECKS)/held_new_bad/left_out.txt)"
+	$(call revc_held_check,$(REVC_START).def,$(revc_def),$(REVC_CHANGED_NETS)) \
+	  --new $(REVC_CHECKS)/held_new_bad/new_nets.txt > $(REVC_CHECKS)/held_new_bad/held.log 2>&1; \
+	  status=$$?; grep "^FAIL" $(REVC_CHECKS)/held_new_bad/held.log; test $$status -eq 1
+	grep -q "^FAIL net $$(cat $(REVC_CHECKS)/held_new_bad/left_out.txt) is only in the final DEF and is not listed as new" \
+	  $(REVC_CHECKS)/held_new_bad/held.log
 
 # equivalence
 
