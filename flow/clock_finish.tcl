@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
     lappend ::taps [$inst getBBox]
   }
 }
-proc nearest_site {master pin_x pin_y} {
+proc nearest_site {master pin_x pin_y {both_sides 0}} {
   set block [ord::get_db_block]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -63,6 +63,9 @@ proc nearest_site {master pin_x pin_y} {
     foreach tap $::taps {
       if {[$tap yMin] == $y && [$tap xMax] > $x && [$tap xMin] < $x + $width} {
         set x [expr {[$tap xMax] + ($pin_x < [$tap xMin] ? -$width - [$tap dx] : 0)}]
+        if {$both_sides && ($x < [$box xMin] || $x + $width > [$box xMax])} {
+          set x [expr {$pin_x < [$tap xMin] ? [$tap xMax] : [$tap xMin] - $width}]
+        }
         set x [expr {[$box xMin] + ($x - [$box xMin] + $step - 1) / $step * $step}]
       }
     }
@@ -72,6 +75,13 @@ proc nearest_site {master pin_x pin_y} {
       set best [list $x $y [$row getOrient]]
       set best_distance $distance
     }
+  }
+
+  # A pin beyond the end caps, such as one on the west edge or the park SRAM's clock pin at the end of
+  # its rows, finds no site on the side of the cap that faces it, so the other side is taken.
+  set reach [expr {5 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+  if {!$both_sides && ($best eq "" || $best_distance > $reach)} {
+    return [nearest_site $master $pin_x $pin_y 1]
   }
   return $best
 }

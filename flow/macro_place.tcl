@@ -5,21 +5,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-# place_macro puts the pins on track, which can push a bank past the core edge by part of a pitch
-proc place_bank {inst x y orient} {
-  set core [[ord::get_db_block] getCoreArea]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  while {[[$inst getBBox] yMax] > [$core yMax]} {
-    set y [expr {$y - 0.048}]
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  }
-  while {[[$inst getBBox] yMin] < [$core yMin]} {
-    set y [expr {$y + 0.048}]
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-  }
-}
+source [file join [file dirname [info script]] place_bank.tcl]
 
 set west_column $::env(FLOORPLAN_WEST_COLUMN)
 set channel $::env(FLOORPLAN_PIN_CHANNEL)
@@ -27,20 +13,13 @@ set pair_gap $::env(FLOORPLAN_PAIR_GAP)
 set park_gap $::env(FLOORPLAN_PARK_GAP)
 set clock_rows $::env(FLOORPLAN_CLOCK_ROWS)
 
-# banks by way, from the instance names of the lookup
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set park $inst
-  } elseif {[regexp {(?:u_(tag|data)([0-3])|\\?\[([0-3])\\?\][./]u_(tag|data))[./]u_macro$} [$inst getName] -> kind way way_index kind_index]} {
-    set bank([string cat $kind $kind_index],[string cat $way $way_index]) $inst
-  }
-}
+find_banks
 
 # two ways a row, the tag bank mirrored so that its pins face the data bank across the channel
 set row_left [expr {$core_left + $west_column}]
 foreach way {0 1 2 3} {
-  set tag $bank(tag,$way)
-  set data $bank(data,$way)
+  set tag $::bank(tag,$way)
+  set data $::bank(data,$way)
   set width [expr {[[$tag getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$tag getMaster] getHeight] / double($dbu)}]
   set x [expr {$row_left + ($way % 2) * (2 * $width + $channel + $pair_gap)}]
@@ -63,5 +42,5 @@ foreach way {0 1 2 3} {
 }
 
 # park buffer closes the south row, pins east into the tracker
-place_bank $park [expr {$row_right + $park_gap}] $core_bottom MY
+place_bank $::park [expr {$row_right + $park_gap}] $core_bottom MY
 
