@@ -19,12 +19,40 @@ include eco/revc/eco.mk
 include eco/revc/bench.mk
 include eco/revc/route.mk
 -include eco/revc/checks.mk
+include flow/wide.mk
+include scripts/released_defs.mk
 
 SIGNOFF_CONFIG := signoff/boaster_atc.toml
 SIGNOFF_ECO_CONFIG := signoff/boaster_atc_eco.toml
 SIGNOFF_REVB_CONFIG := signoff/boaster_atc_revb.toml
 SIGNOFF_REVC_CONFIG := signoff/boaster_atc_revc.toml
 SIGNOFF_CORES ?= 8
+
+# Thread counts of the released databases: the flow and synthesis of runs 31 and 33 and of every
+# revision's netlist at 8, the kit-update ECO (run 32) at 4, revision B (run 36), its spares (run 37)
+# and revision C (run 41) at 8, and the wide derivative at 8. Placement and routing repeat exactly only
+# at the count of their record, and revision C's patch names run 37's nets and instances, so neither
+# the command line nor the environment can change these.
+override RELEASED_NUM_CORES := 8
+override ECO_THREADS := 4
+override REVB_THREADS := 8
+override SPARES_THREADS := 8
+override REVC_THREADS := 8
+override REVC_ROUTE_THREADS := 8
+override WIDE_THREADS := 8
+
+# NUM_CORES also sets the threads of the simulators and the equivalence checks, so it is not pinned.
+# A build goal given on the command line stops before anything is built when NUM_CORES differs, and the
+# signoff target hands its builds RELEASED_NUM_CORES on their own command lines.
+released_goals := all layout floorplan ci ci-place place cts route final synth grade-layout grade-flow-% ci-grade \
+  revb-synth revb-eco revc-synth revc-eco wide-layout wide-flow-% ci-wide
+ifeq ($(MAKELEVEL),0)
+ifneq ($(filter $(released_goals),$(or $(MAKECMDGOALS),all)),)
+ifneq ($(NUM_CORES),$(RELEASED_NUM_CORES))
+$(error NUM_CORES is $(NUM_CORES), but the released layouts and their netlists are built at $(RELEASED_NUM_CORES) threads)
+endif
+endif
+endif
 
 .PHONY: all lint bench ci ci-function ci-early ci-eco ci-revb ci-revc signoff revision-b-checks revision-c-checks \
   own-checks slvt-final eco-checks
@@ -65,22 +93,105 @@ ci-revc: revc-source
 	signoff validate $(SIGNOFF_REVC_CONFIG)
 	signoff run $(SIGNOFF_REVC_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_revc
 
-# the whole sign-off of the five databases from a clean checkout, frozen, ECO, 900 MHz grade, revision
-# B's tape-out database (run 36 with spares) and revision C, then the project's own checks on each
-# layout; every part runs
-signoff: layout eco grade-layout revb-eco spares revc-eco revb-source revc-source views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	signoff run $(SIGNOFF_REVB_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	signoff run $(SIGNOFF_REVC_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	$(MAKE) --no-print-directory revision-b-checks || status=1; \
-	$(MAKE) --no-print-directory revision-c-checks || status=1; \
-	exit $$status
+# The whole sign-off of the six databases from a clean checkout: frozen, ECO, 900 MHz grade, revision
+# B's tape-out database (run 37), revision C and the wide derivative. A make of its own runs the parts
+# side by side, each once the parts it reads have passed. A failed part holds back only the parts that
+# read it, and a line per part closes the run. A recipe line that calls make does nothing else, because
+# make -n runs such lines.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_SLOT_CORES ?= 4
+SIGNOFF_PARTS ?= build/signoff_parts
+
+signoff:
+	mkdir -p $(SIGNOFF_PARTS)
+	rm -f $(SIGNOFF_PARTS)/*.started $(SIGNOFF_PARTS)/*.pass
+	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=recurse $(signoff_goals)
+	@failed=0; \
+	for part in $(signoff_parts); do \
+	  if test -f $(SIGNOFF_PARTS)/$$part.pass; then \
+	    echo "PASS $$part, $$(( $$(stat -c %Y $(SIGNOFF_PARTS)/$$part.pass) - $$(stat -c %Y $(SIGNOFF_PARTS)/$$part.started) )) s"; \
+	  elif test -f $(SIGNOFF_PARTS)/$$part.started; then \
+	    echo "FAIL $$part"; failed=$$((failed + 1)); \
+	  else \
+	    echo "FAIL $$part, not run"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff: $$(( $(words $(signoff_parts)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# parts
+build_parts := inputs place layout eco grade-layout revb-synth revb-eco spares revc-synth revc-eco wide-layout
+signoff_databases := frozen eco 900mhz revb revc wide
+check_parts := $(released_databases:%=released-def-%) released-defs-check-bad own-checks eco-checks grade-checks \
+  wide-checks views revision-b-checks revision-c-checks
+signoff_parts := $(build_parts) $(signoff_databases:%=signoff-%) $(check_parts)
+signoff_goals := $(addprefix part-,$(filter-out views revision-b-checks revision-c-checks,$(signoff_parts))) \
+  part-views-lane
+
+.PHONY: $(addprefix part-,$(signoff_parts)) part-views-lane
+
+# builds, at the thread counts of their records
+part_goals_inputs = kit-update $(GRADE_PLATFORM)/setRC.tcl revb-source revc-source
+part_goals_place = $(flow_results)/3_place.def
+
+$(build_parts:%=part-%): part-%:
+	@mkdir -p $(SIGNOFF_PARTS) && touch $(SIGNOFF_PARTS)/$*.started
+	$(MAKE) --no-print-directory -j1 -S $(or $(part_goals_$*),$*) NUM_CORES=$(RELEASED_NUM_CORES)
+	@touch $(SIGNOFF_PARTS)/$*.pass
+
+part-layout: part-place
+part-eco: part-layout part-inputs
+part-grade-layout: part-place part-inputs
+part-revb-synth part-revc-synth: part-inputs
+part-revb-eco: part-eco part-revb-synth
+part-spares: part-revb-eco
+part-revc-eco: part-spares part-revc-synth
+part-wide-layout: part-revc-synth
+
+# Sign-off runs. A whole run takes up to 30 GB at -j 8, so no more than SIGNOFF_SLOTS run at once, at
+# SIGNOFF_SLOT_CORES each, which changes only the run time. A run that waits for a slot holds one of
+# the SIGNOFF_JOBS.
+signoff_config_frozen = $(SIGNOFF_CONFIG)
+signoff_config_eco = $(SIGNOFF_ECO_CONFIG)
+signoff_config_900mhz = $(GRADE_SIGNOFF_CONFIG)
+signoff_config_revb = $(SIGNOFF_REVB_CONFIG)
+signoff_config_revc = $(SIGNOFF_REVC_CONFIG)
+signoff_config_wide = $(WIDE_SIGNOFF_CONFIG)
+
+$(signoff_databases:%=part-signoff-%): part-signoff-%:
+	@mkdir -p $(SIGNOFF_PARTS) && touch $(SIGNOFF_PARTS)/signoff-$*.started
+	sh scripts/slot.sh $(SIGNOFF_PARTS)/slots $(SIGNOFF_SLOTS) signoff run $(signoff_config_$*) -j $(SIGNOFF_SLOT_CORES)
+	@touch $(SIGNOFF_PARTS)/signoff-$*.pass
+
+part-signoff-frozen: part-layout
+part-signoff-eco: part-eco
+part-signoff-900mhz: part-grade-layout
+part-signoff-revb: part-spares
+part-signoff-revc: part-revc-eco
+part-signoff-wide: part-wide-layout
+
+# each released DEF against its record, and the own checks of each database
+$(check_parts:%=part-%): part-%:
+	@mkdir -p $(SIGNOFF_PARTS) && touch $(SIGNOFF_PARTS)/$*.started
+	$(MAKE) --no-print-directory -j1 -S $*
+	@touch $(SIGNOFF_PARTS)/$*.pass
+
+part-released-def-frozen part-released-defs-check-bad part-own-checks: part-layout
+part-released-def-eco part-eco-checks: part-eco
+part-released-def-900mhz: part-grade-layout
+part-released-def-revb: part-spares
+part-released-def-revc: part-revc-eco
+part-own-checks: part-inputs
+part-grade-checks: part-grade-layout part-eco
+part-wide-checks: part-wide-layout
+
+# The hand-offs and revision B's and C's checks write and read one another's views in build/views, so
+# they run one after another, each whatever became of the one before.
+part-views-lane: part-layout part-eco part-grade-layout part-spares part-revc-eco
+	-$(MAKE) --no-print-directory -j1 -S part-views
+	-$(MAKE) --no-print-directory -j1 -S part-revision-b-checks
+	-$(MAKE) --no-print-directory -j1 -S part-revision-c-checks
 
 # revision B's own checks on its layout, the register comparison's failing inputs, the proofs of its
 # reference and final netlists against its RTL, and its copy of the pipeline model
