@@ -1,3 +1,4 @@
+include scripts/stamps.mk
 include flow/flow.mk
 -include tools/sim.mk
 -include scripts/scan.mk

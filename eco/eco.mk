@@ -11,7 +11,7 @@ ECO_SDC ?= constraints/boaster_atc_func.sdc
 
 kit-update: $(KIT_UPDATE)/banned_cells.txt
 
-$(KIT_UPDATE)/banned_cells.txt: eco/derive_kit_update.tcl
+$(KIT_UPDATE)/banned_cells.txt: $(call stamped,$(ECO_OUT)/stamps/kit.sha256,eco/derive_kit_update.tcl)
 	tclsh eco/derive_kit_update.tcl $(PLATFORM_DIR) $(KIT_UPDATE)
 
 banned-count: $(KIT_UPDATE)/banned_cells.txt
@@ -54,24 +54,27 @@ eco: $(ECO_RESULTS)/eco_final.gds
 	tclsh eco/count_banned.tcl $(KIT_UPDATE)/banned_cells.txt $(ECO_RESULTS)/eco_final.v \
 	  | tee -a $(ECO_OUT)/eco_record.rpt | tail -1 | grep -q "^banned instances: 0 "
 
-$(ECO_OUT)/1_prepare.odb: $(ECO_SOURCE) eco/prepare.tcl $(eco_common)
+$(ECO_OUT)/1_prepare.odb: $(call stamped,$(ECO_OUT)/stamps/prepare.sha256,$(ECO_SOURCE) eco/prepare.tcl $(eco_common))
 	mkdir -p $(ECO_OUT)/logs
 	$(call eco_stage,prepare)
 
-$(ECO_OUT)/2_replace.odb: $(ECO_OUT)/1_prepare.odb eco/replace.tcl
+$(ECO_OUT)/2_replace.odb: $(call stamped,$(ECO_OUT)/stamps/replace.sha256,$(ECO_OUT)/1_prepare.odb eco/replace.tcl)
 	$(call eco_stage,replace)
 
-$(ECO_OUT)/3_global_route.odb: $(ECO_OUT)/2_replace.odb eco/global_route.tcl flow/route_prepare.tcl
+$(ECO_OUT)/3_global_route.odb: $(call stamped,$(ECO_OUT)/stamps/global_route.sha256,$(ECO_OUT)/2_replace.odb \
+  eco/global_route.tcl flow/route_prepare.tcl)
 	$(call eco_stage,global_route)
 
-$(ECO_OUT)/4_repair.odb: $(ECO_OUT)/3_global_route.odb eco/repair.tcl
+$(ECO_OUT)/4_repair.odb: $(call stamped,$(ECO_OUT)/stamps/repair.sha256,$(ECO_OUT)/3_global_route.odb eco/repair.tcl)
 	$(call eco_stage,repair)
 
-$(ECO_OUT)/5_detailed_route.odb: $(ECO_OUT)/4_repair.odb eco/detailed_route.tcl
+$(ECO_OUT)/5_detailed_route.odb: $(call stamped,$(ECO_OUT)/stamps/detailed_route.sha256,$(ECO_OUT)/4_repair.odb \
+  eco/detailed_route.tcl)
 	$(call eco_stage,detailed_route)
 
 # sign-off parasitics; a failing check gets one more repair, and the check is made again on its result
-$(ECO_OUT)/6_check.odb: $(ECO_OUT)/5_detailed_route.odb eco/check.tcl eco/check_repair.tcl
+$(ECO_OUT)/6_check.odb: $(call stamped,$(ECO_OUT)/stamps/check.sha256,$(ECO_OUT)/5_detailed_route.odb eco/check.tcl \
+  eco/check_repair.tcl)
 	rm -f $(ECO_OUT)/reports/6_*.rpt
 	ECO_CHECK=5_detailed_route $(call eco_stage,check,check_5_detailed_route)
 	if grep -q "^check: pass" $(ECO_OUT)/reports/6_check_5_detailed_route.rpt; then \
@@ -82,7 +85,7 @@ $(ECO_OUT)/6_check.odb: $(ECO_OUT)/5_detailed_route.odb eco/check.tcl eco/check_
 	  cp $(ECO_OUT)/6_check_repair.odb $@; \
 	fi
 
-$(ECO_RESULTS)/eco_final.odb: $(ECO_OUT)/6_check.odb eco/finish.tcl
+$(ECO_RESULTS)/eco_final.odb: $(call stamped,$(ECO_OUT)/stamps/finish.sha256,$(ECO_OUT)/6_check.odb eco/finish.tcl)
 	mkdir -p $(ECO_RESULTS)
 	$(call eco_stage,finish)
 

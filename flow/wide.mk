@@ -18,7 +18,8 @@ WIDE_VARS = GRADE_INSIDE=1 WIDE_INSIDE=1 REVB_INSIDE=1 REVC_INSIDE=1 NUM_CORES=$
   FLOW_LIMITS=signoff/boaster_atc.limits.toml FLOW_REFERENCE_DEF= \
   FLOW_DONT_USE="$(FLOW_DONT_USE) $(GRADE_BANNED)" \
   FLOW_ARGS="PLATFORM_DIR=$(GRADE_PLATFORM)" \
-  FLOW_INPUTS="flow/config.mk flow/pins_wide.tcl flow/macro_place_wide.tcl flow/place_bank.tcl $(GRADE_PLATFORM)/setRC.tcl" \
+  FLOW_INPUTS="flow/config.mk flow/pins_wide.tcl flow/macro_place_wide.tcl $(GRADE_PLATFORM)/setRC.tcl" \
+  FLOW_CTS_INPUTS="flow/spares.tcl $(filter-out $(addprefix eco/spares/,setup.tcl place.tcl route.tcl finish.tcl),$(wildcard eco/spares/*.tcl))" \
   SYNTH_OUT=$(REVC_SYNTH) SYNTH_SDC=$(WIDE_SDC_FUNC) SYNTH_RTL="$(REVC_RTL)" SYNTH_SET_RC=$(KIT_UPDATE)/setRC.tcl \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(GRADE_BANNED)"
 

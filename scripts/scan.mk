@@ -19,7 +19,7 @@ $(SCAN_OUT)/cells.v:
 	yosys -q -l $(SCAN_OUT)/cells.log \
 	  -p "$(foreach lib,$(scan_libs),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-$(SCAN_OUT)/chains.args: $(SCAN_NETLIST) scripts/scan_chains.tcl
+$(SCAN_OUT)/chains.args: $(call stamped,$(SCAN_OUT)/stamps/chains.sha256,$(SCAN_NETLIST) scripts/scan_chains.tcl)
 	mkdir -p $(SCAN_OUT)
 	tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_OUT)/chains > $(SCAN_OUT)/chains.log; \
 	  status=$$?; cat $(SCAN_OUT)/chains.log; test $$status -eq 0

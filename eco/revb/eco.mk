@@ -33,7 +33,7 @@ ifndef REVB_INSIDE
 revb-synth: $(REVB_NETLIST)
 
 # revision B on the kit update: its raised layer RC, and both readings of its ban
-$(REVB_NETLIST): $(REVB_SOURCE)/rtl.applied $(SYNTH_SDC) tools/synth.tcl
+$(REVB_NETLIST): $(call stamped,$(REVB_OUT)/stamps/synth.sha256,$(REVB_SOURCE)/rtl.applied $(SYNTH_SDC) tools/synth.tcl)
 	$(call revb_inputs,$(KIT_UPDATE)/setRC.tcl)
 	mkdir -p $(REVB_OUT)/reports $(REVB_OUT)/logs
 	$(MAKE) --no-print-directory synth REVB_INSIDE=1 SYNTH_OUT=$(REVB_SYNTH) SYNTH_RTL="$(REVB_RTL)" \
@@ -42,7 +42,7 @@ $(REVB_NETLIST): $(REVB_SOURCE)/rtl.applied $(SYNTH_SDC) tools/synth.tcl
 
 revb-compare: $(REVB_CHANGED)
 
-$(REVB_CHANGED): $(REVB_NETLIST) tools/revb_compare.tcl
+$(REVB_CHANGED): $(call stamped,$(REVB_OUT)/stamps/compare.sha256,$(REVB_NETLIST) tools/revb_compare.tcl)
 	$(call revb_inputs,$(SYNTH_NETLIST) $(ECO_RESULTS)/eco_final.v)
 	mkdir -p $(REVB_OUT)/reports $(REVB_OUT)/logs
 	$(REVB_COMPARE) $(REVB_OUT)/compare $(SYNTH_NETLIST) $(REVB_NETLIST) $(ECO_RESULTS)/eco_final.v "$(EQ_CLOCKS)" \
@@ -70,7 +70,8 @@ REVB_SYNTH_PATCHED := $(REVB_SYNTH_PATCH)/$(DESIGN_NAME).v
 
 revb-synth-patched: $(REVB_SYNTH_PATCHED)
 
-$(REVB_SYNTH_PATCHED): $(REVB_CHANGED) $(REVB_NETLIST) eco/revb/netlist.tcl eco/revb/patch.tcl $(revb_common)
+$(REVB_SYNTH_PATCHED): $(call stamped,$(REVB_OUT)/stamps/synth_patch.sha256,$(REVB_CHANGED) $(REVB_NETLIST) \
+  eco/revb/netlist.tcl eco/revb/patch.tcl $(revb_common))
 	$(call revb_inputs,$(SYNTH_NETLIST) $(SYNTH_OUT)/registers.tsv $(KIT_UPDATE)/banned_cells.txt)
 	rm -rf $(REVB_SYNTH_PATCH)
 	mkdir -p $(REVB_SYNTH_PATCH) $(REVB_OUT)/logs
@@ -85,7 +86,7 @@ revb-eco: $(REVB_RESULTS)/revb_final.gds $(REVB_SYNTH_PATCHED)
 	cat $(REVB_OUT)/reports/*.rpt > $(REVB_OUT)/revb_record.rpt
 
 # Run 32 is never remade here, but a stage is redone when the content of its DEF changes: the stamp is
-# rewritten only when the hash differs.
+# rewritten only when the hash differs, and is written in dry runs too (+).
 REVB_STAMP := $(REVB_OUT)/start_def.sha256
 
 .PHONY: revb-start
@@ -94,29 +95,33 @@ revb-start:
 	  || { echo "missing $(REVB_START) or its DEF, which revision B starts from"; exit 1; }
 
 $(REVB_STAMP): revb-start
-	mkdir -p $(REVB_OUT)
-	sha256sum $(REVB_START:.odb=.def) | cut -d' ' -f1 > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+mkdir -p $(REVB_OUT)
+	+sha256sum $(REVB_START:.odb=.def) | cut -d' ' -f1 > $@.new
+	+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(REVB_DB)/3_patch.odb: $(REVB_STAMP) $(REVB_CHANGED) $(REVB_NETLIST) eco/revb/patch.tcl $(revb_common)
+$(REVB_DB)/3_patch.odb: $(call stamped,$(REVB_OUT)/stamps/patch.sha256,$(REVB_STAMP) $(REVB_CHANGED) $(REVB_NETLIST) \
+  eco/revb/patch.tcl $(revb_common))
 	$(call revb_inputs,$(REVB_START) $(SYNTH_OUT)/registers.tsv $(KIT_UPDATE)/banned_cells.txt)
 	mkdir -p $(REVB_DB) $(REVB_OUT)/logs
 	$(call revb_stage,patch)
 
-$(REVB_DB)/4_place.odb: $(REVB_DB)/3_patch.odb eco/revb/place.tcl
+$(REVB_DB)/4_place.odb: $(call stamped,$(REVB_OUT)/stamps/place.sha256,$(REVB_DB)/3_patch.odb eco/revb/place.tcl)
 	$(call revb_stage,place)
 
-$(REVB_DB)/5_global_route.odb: $(REVB_DB)/4_place.odb eco/revb/global_route.tcl flow/route_prepare.tcl
+$(REVB_DB)/5_global_route.odb: $(call stamped,$(REVB_OUT)/stamps/global_route.sha256,$(REVB_DB)/4_place.odb \
+  eco/revb/global_route.tcl flow/route_prepare.tcl)
 	$(call revb_stage,global_route)
 
-$(REVB_DB)/6_repair.odb: $(REVB_DB)/5_global_route.odb eco/revb/repair.tcl
+$(REVB_DB)/6_repair.odb: $(call stamped,$(REVB_OUT)/stamps/repair.sha256,$(REVB_DB)/5_global_route.odb eco/revb/repair.tcl)
 	$(call revb_stage,repair)
 
-$(REVB_DB)/7_detailed_route.odb: $(REVB_DB)/6_repair.odb eco/revb/detailed_route.tcl
+$(REVB_DB)/7_detailed_route.odb: $(call stamped,$(REVB_OUT)/stamps/detailed_route.sha256,$(REVB_DB)/6_repair.odb \
+  eco/revb/detailed_route.tcl)
 	$(call revb_stage,detailed_route)
 
 # sign-off parasitics; a failing check gets one more repair round, and is made again on its result
-$(REVB_DB)/8_check.odb: $(REVB_DB)/7_detailed_route.odb eco/revb/check.tcl eco/revb/check_repair.tcl
+$(REVB_DB)/8_check.odb: $(call stamped,$(REVB_OUT)/stamps/check.sha256,$(REVB_DB)/7_detailed_route.odb eco/revb/check.tcl \
+  eco/revb/check_repair.tcl)
 	rm -f $(REVB_OUT)/reports/8_*.rpt
 	REVB_CHECK=7_detailed_route $(call revb_stage,check,check_7_detailed_route)
 	if grep -q "^check: pass" $(REVB_OUT)/reports/8_check_7_detailed_route.rpt; then \
@@ -127,7 +132,7 @@ $(REVB_DB)/8_check.odb: $(REVB_DB)/7_detailed_route.odb eco/revb/check.tcl eco/r
 	  cp $(REVB_DB)/8_check_repair.odb $@; \
 	fi
 
-$(REVB_RESULTS)/revb_final.odb: $(REVB_DB)/8_check.odb eco/revb/finish.tcl
+$(REVB_RESULTS)/revb_final.odb: $(call stamped,$(REVB_OUT)/stamps/finish.sha256,$(REVB_DB)/8_check.odb eco/revb/finish.tcl)
 	mkdir -p $(REVB_RESULTS)
 	$(call revb_stage,finish)
 

@@ -6,9 +6,10 @@ REVB_MURPHI_BAD ?= build/revb/murphi_bad
   $(REVB_MURPHI_BAD)/replay.m $(REVB_MURPHI_BAD)/replay.c
 
 # revision B copy of the pipeline model
-$(REVB_MURPHI_BUILD)/atc_pipeline.m: $(MURPHI_SOURCE)/atc_pipeline.m eco/revb/pipeline_model.patch
+$(REVB_MURPHI_BUILD)/atc_pipeline.m: $(call stamped,$(REVB_MURPHI_BUILD)/stamps/atc_pipeline.sha256, \
+  $(MURPHI_SOURCE)/atc_pipeline.m eco/revb/pipeline_model.patch)
 	mkdir -p $(REVB_MURPHI_BUILD)
-	cp $< $@
+	cp $(MURPHI_SOURCE)/atc_pipeline.m $@
 	patch -p1 --no-backup-if-mismatch $@ eco/revb/pipeline_model.patch
 
 $(REVB_MURPHI_BUILD)/%.c: $(REVB_MURPHI_BUILD)/%.m
@@ -38,7 +39,8 @@ revb_bad_expect_merge := noncanonical request waits behind an entry
 revb_bad_edit_replay := s/^      if e.success \& Covers(e.result_write, r.kind) then/      if check_48 \& above_48[r.page] then if fault_valid[id.engine] then stall := true; else fault_valid[id.engine] := true; end; elsif e.success \& Covers(e.result_write, r.kind) then/
 revb_bad_expect_replay := replay outcome differs from its completion
 
-$(REVB_MURPHI_BAD)/%.m: $(REVB_MURPHI_BUILD)/atc_pipeline.m eco/revb/model.mk
+$(REVB_MURPHI_BAD)/%.m: $(call stamped,$(REVB_MURPHI_BAD)/stamps/edits.sha256,$(REVB_MURPHI_BUILD)/atc_pipeline.m \
+  eco/revb/model.mk)
 	mkdir -p $(REVB_MURPHI_BAD)
 	sed '$(revb_bad_edit_$*)' $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" -eq 1

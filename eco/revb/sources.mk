@@ -16,12 +16,15 @@ revb_apply = rm -rf $(addprefix $(REVB_SOURCE)/,$(1)) && mkdir -p $(REVB_SOURCE)
     patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(REVB_SOURCE) < $$patch || exit 1; \
   done
 
-$(REVB_SOURCE)/rtl.applied: $(wildcard rtl/*.sv) eco/revb/rtl.patch
-	$(call revb_apply,rtl,eco/revb/rtl.patch)
-	echo "$^" > $@
+revb_rtl_inputs := $(wildcard rtl/*.sv) eco/revb/rtl.patch
+revb_bench_inputs := $(wildcard model/*.sv tb/*.sv) eco/revb/model.patch eco/revb/tb.patch
 
-$(REVB_SOURCE)/bench.applied: $(wildcard model/*.sv tb/*.sv) eco/revb/model.patch eco/revb/tb.patch
+$(REVB_SOURCE)/rtl.applied: $(call stamped,$(REVB_OUT)/stamps/rtl.sha256,$(revb_rtl_inputs))
+	$(call revb_apply,rtl,eco/revb/rtl.patch)
+	echo "$(revb_rtl_inputs)" > $@
+
+$(REVB_SOURCE)/bench.applied: $(call stamped,$(REVB_OUT)/stamps/bench.sha256,$(revb_bench_inputs))
 	$(call revb_apply,model tb,eco/revb/model.patch eco/revb/tb.patch)
-	echo "$^" > $@
+	echo "$(revb_bench_inputs)" > $@
 
 $(filter $(REVB_SOURCE)/%,$(REVB_RTL)): $(REVB_SOURCE)/rtl.applied

@@ -26,7 +26,7 @@ ifndef REVC_INSIDE
 revc-synth: $(REVC_NETLIST)
 
 # revision C on the kit update, as revision B was synthesized
-$(REVC_NETLIST): $(REVC_SOURCE)/rtl.applied $(SYNTH_SDC) tools/synth.tcl
+$(REVC_NETLIST): $(call stamped,$(REVC_OUT)/stamps/synth.sha256,$(REVC_SOURCE)/rtl.applied $(SYNTH_SDC) tools/synth.tcl)
 	test -s $(KIT_UPDATE)/setRC.tcl || { echo "missing $(KIT_UPDATE)/setRC.tcl"; exit 1; }
 	mkdir -p $(REVC_OUT)/reports $(REVC_OUT)/logs
 	$(MAKE) --no-print-directory synth REVC_INSIDE=1 REVB_INSIDE=1 SYNTH_OUT=$(REVC_SYNTH) SYNTH_RTL="$(REVC_RTL)" \
@@ -35,7 +35,7 @@ $(REVC_NETLIST): $(REVC_SOURCE)/rtl.applied $(SYNTH_SDC) tools/synth.tcl
 # every register input, macro input and output whose function revision C changes
 revc-compare: $(REVC_POINTS)
 
-$(REVC_POINTS): $(REVC_NETLIST) $(REVC_STAMP) tools/revc_compare.tcl
+$(REVC_POINTS): $(call stamped,$(REVC_OUT)/stamps/compare.sha256,$(REVC_NETLIST) $(REVC_STAMP) tools/revc_compare.tcl)
 	test -s $(REVC_B_NETLIST) || { echo "missing $(REVC_B_NETLIST), revision B's synthesized netlist"; exit 1; }
 	mkdir -p $(REVC_OUT)/reports $(REVC_OUT)/logs
 	$(REVC_COMPARE) $(REVC_OUT)/compare $(REVC_B_NETLIST) $(REVC_NETLIST) $(REVC_START).v "$(EQ_CLOCKS)" \
@@ -50,23 +50,25 @@ revc-compare-bad: $(REVC_POINTS)
 	grep "^revision C changes no register" $(REVC_OUT)/logs/compare_bad_same.log
 
 # Revision B's tape-out database is read where it stands. The stages are redone when the content of its
-# DEF changes, so the stamp is rewritten only when the hash differs.
+# DEF changes, so the stamp is rewritten only when the hash differs, and is written in dry runs too (+).
 revc-start:
 	@test -s $(REVC_START).def && test -s $(REVC_START).odb && test -s $(REVC_START).v \
 	  || { echo "missing $(REVC_START).def, .odb or .v, which revision C starts from"; exit 1; }
 
 $(REVC_STAMP): revc-start
-	mkdir -p $(REVC_OUT)
-	sha256sum $(REVC_START).def | cut -d' ' -f1 > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+mkdir -p $(REVC_OUT)
+	+sha256sum $(REVC_START).def | cut -d' ' -f1 > $@.new
+	+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 revc-patch: $(REVC_DB)/1_patch.odb
 
-# the patch stage writes these beside its database
+# The patch stage writes these beside its database, some of them before it. The check runs in dry runs
+# too (+), where a recipe that is not run counts as a new file.
 $(REVC_DB)/1_patch.def $(REVC_DB)/1_patch.v $(REVC_DB)/changed_nets.txt $(REVC_DB)/used_spares.txt: $(REVC_DB)/1_patch.odb
-	test -s $@
+	+test -s $@
 
-$(REVC_DB)/1_patch.odb: $(REVC_STAMP) $(REVC_POINTS) eco/revc/patch.tcl eco/revc/patch_spec.tcl eco/setup.tcl
+$(REVC_DB)/1_patch.odb: $(call stamped,$(REVC_OUT)/stamps/patch.sha256,$(REVC_STAMP) $(REVC_POINTS) eco/revc/patch.tcl \
+  eco/revc/patch_spec.tcl eco/setup.tcl)
 	mkdir -p $(REVC_DB) $(REVC_OUT)/logs
 	rm -f $(REVC_OUT)/reports/1_patch.rpt
 	$(call revc_stage,patch)
@@ -78,7 +80,8 @@ revc-patch-equivalence: $(REVC_OUT)/checks/patch_equivalence.pass
 # name (eco/revc/proof_netlist.py).
 REVC_TURN_REGISTER := u_arbiter.walk_turn$$_DFFE_PP_
 
-$(REVC_OUT)/checks/patch_equivalence.pass: $(REVC_DB)/1_patch.odb $(REVC_NETLIST) eco/revc/proof_netlist.py
+$(REVC_OUT)/checks/patch_equivalence.pass: $(call stamped,$(REVC_OUT)/stamps/patch_equivalence.sha256,$(REVC_DB)/1_patch.odb \
+  $(REVC_NETLIST) eco/revc/proof_netlist.py)
 	rm -f $@
 	mkdir -p $(REVC_OUT)/checks
 	python3 eco/revc/proof_netlist.py $(REVC_DB)/1_patch.v $(REVC_DB)/used_spares.txt walk_turn \
@@ -103,13 +106,14 @@ $(REVC_ROUTED).odb: $(REVC_OUT)/checks/patch_equivalence.pass
 endif
 
 # sign-off parasitics and timing at SS and FF in both modes
-$(REVC_OUT)/reports/3_check.rpt: $(REVC_ROUTED).odb eco/revc/check.tcl
+$(REVC_OUT)/reports/3_check.rpt: $(call stamped,$(REVC_OUT)/stamps/check.sha256,$(REVC_ROUTED).odb eco/revc/check.tcl)
 	rm -f $@
 	cp $(REVC_ROUTE_OUT)/route_record.rpt $(REVC_OUT)/reports/2_route.rpt
 	REVC_CHECK_INPUT=$(REVC_ROUTED).odb $(call revc_stage,check)
 	grep -q "^check: pass" $@ || { grep "^check" $@; mv $@ $@.failed; exit 1; }
 
-$(REVC_RESULTS)/revc_final.odb: $(REVC_OUT)/reports/3_check.rpt eco/revc/finish.tcl
+$(REVC_RESULTS)/revc_final.odb: $(call stamped,$(REVC_OUT)/stamps/finish.sha256,$(REVC_OUT)/reports/3_check.rpt \
+  eco/revc/finish.tcl)
 	mkdir -p $(REVC_RESULTS)
 	REVC_CHECK_INPUT=$(REVC_ROUTED).odb $(call revc_stage,finish)
 

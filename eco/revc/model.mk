@@ -8,10 +8,10 @@ REVC_BAD_COPIES := skip last settle blank
   $(REVC_BAD_COPIES:%=$(REVC_MURPHI_BAD)/%.c)
 
 # revision C copy of the pipeline model, made from revision A's with both patches
-$(REVC_MURPHI_BUILD)/atc_pipeline.m: $(MURPHI_SOURCE)/atc_pipeline.m eco/revb/pipeline_model.patch \
-  eco/revc/pipeline_model.patch
+$(REVC_MURPHI_BUILD)/atc_pipeline.m: $(call stamped,$(REVC_MURPHI_BUILD)/stamps/atc_pipeline.sha256, \
+  $(MURPHI_SOURCE)/atc_pipeline.m eco/revb/pipeline_model.patch eco/revc/pipeline_model.patch)
 	mkdir -p $(REVC_MURPHI_BUILD)
-	cp $< $@
+	cp $(MURPHI_SOURCE)/atc_pipeline.m $@
 	patch -p1 --no-backup-if-mismatch $@ eco/revb/pipeline_model.patch
 	patch -p1 --no-backup-if-mismatch $@ eco/revc/pipeline_model.patch
 
@@ -48,7 +48,8 @@ revc_bad_expect_settle := translation older than a completed invalidation
 revc_bad_edit_blank := s/^                 | (old3.kind = CLEAR_OP .*/                 | false;/
 revc_bad_expect_blank := bank read and written in one cycle
 
-$(REVC_MURPHI_BAD)/%.m: $(REVC_MURPHI_BUILD)/atc_pipeline.m eco/revc/model.mk
+$(REVC_MURPHI_BAD)/%.m: $(call stamped,$(REVC_MURPHI_BAD)/stamps/edits.sha256,$(REVC_MURPHI_BUILD)/atc_pipeline.m \
+  eco/revc/model.mk)
 	mkdir -p $(REVC_MURPHI_BAD)
 	sed '$(revc_bad_edit_$*)' $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" -eq 1

@@ -40,7 +40,8 @@ revc_held_check = timeout 600 python3 scripts/wiring_held.py $(1) $(2) $(3) --le
 # once the checks pass.
 revc-route: $(REVC_ROUTE_RESULTS).odb
 
-$(REVC_ROUTE_RESULTS).odb: $(REVC_ROUTE_NETS) $(REVC_ROUTE_DEF) $(REVC_ROUTE_ODB) $(revc_route_scripts)
+$(REVC_ROUTE_RESULTS).odb: $(call stamped,$(REVC_ROUTE_OUT)/stamps/route.sha256,$(REVC_ROUTE_NETS) $(REVC_ROUTE_DEF) \
+  $(REVC_ROUTE_ODB) $(revc_route_scripts))
 	@test -n "$(REVC_ROUTE_NETS)" -a -n "$(REVC_ROUTE_DEF)$(REVC_ROUTE_ODB)" \
 	  || { echo "REVC_ROUTE_NETS and REVC_ROUTE_DEF or REVC_ROUTE_ODB must be given"; exit 1; }
 	@for file in $(REVC_ROUTE_NETS) $(REVC_ROUTE_DEF) $(REVC_ROUTE_ODB) $(REVC_ROUTE_LEFS); do \

@@ -14,13 +14,16 @@ revc_apply = rm -rf $(addprefix $(REVC_SOURCE)/,$(1)) && mkdir -p $(REVC_SOURCE)
     patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(REVC_SOURCE) < $$patch || exit 1; \
   done
 
-$(REVC_SOURCE)/rtl.applied: $(wildcard rtl/*.sv) eco/revb/rtl.patch eco/revc/rtl.patch
-	$(call revc_apply,rtl,eco/revb/rtl.patch eco/revc/rtl.patch)
-	echo "$^" > $@
+revc_rtl_inputs := $(wildcard rtl/*.sv) eco/revb/rtl.patch eco/revc/rtl.patch
+revc_bench_inputs := $(wildcard model/*.sv tb/*.sv) eco/revb/model.patch eco/revb/tb.patch eco/revc/model.patch \
+  eco/revc/tb.patch
 
-$(REVC_SOURCE)/bench.applied: $(wildcard model/*.sv tb/*.sv) eco/revb/model.patch eco/revb/tb.patch \
-  eco/revc/model.patch eco/revc/tb.patch
+$(REVC_SOURCE)/rtl.applied: $(call stamped,$(REVC_OUT)/stamps/rtl.sha256,$(revc_rtl_inputs))
+	$(call revc_apply,rtl,eco/revb/rtl.patch eco/revc/rtl.patch)
+	echo "$(revc_rtl_inputs)" > $@
+
+$(REVC_SOURCE)/bench.applied: $(call stamped,$(REVC_OUT)/stamps/bench.sha256,$(revc_bench_inputs))
 	$(call revc_apply,model tb,eco/revb/model.patch eco/revb/tb.patch eco/revc/model.patch eco/revc/tb.patch)
-	echo "$^" > $@
+	echo "$(revc_bench_inputs)" > $@
 
 $(filter $(REVC_SOURCE)/%,$(REVC_RTL)): $(REVC_SOURCE)/rtl.applied

@@ -38,27 +38,33 @@ spares: $(SPARES_RESULTS)/revb_spares.gds
 	cat $(SPARES_OUT)/spares_record.rpt
 
 # Run 36 is read where it stands and never remade here. The stage is redone when the content of its
-# DEF changes, so the stamp is rewritten only when the hash differs.
+# DEF changes, so the stamp is rewritten only when the hash differs, and is written in dry runs too (+).
 spares-start:
 	@test -s $(SPARES_START).def && test -s $(SPARES_START).odb \
 	  || { echo "missing $(SPARES_START).def or .odb, which the spares start from"; exit 1; }
 
 $(SPARES_STAMP): spares-start
-	mkdir -p $(SPARES_OUT)
-	sha256sum $(SPARES_START).def | cut -d' ' -f1 > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+mkdir -p $(SPARES_OUT)
+	+sha256sum $(SPARES_START).def | cut -d' ' -f1 > $@.new
+	+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SPARES_DB)/1_place.odb: $(SPARES_STAMP) eco/spares/place.tcl eco/spares/setup.tcl eco/setup.tcl
+# the placement reads every script here but those of the later stages
+spares_place_scripts := eco/setup.tcl \
+  $(filter-out eco/spares/route.tcl eco/spares/finish.tcl,$(wildcard eco/spares/*.tcl))
+
+$(SPARES_DB)/1_place.odb: $(call stamped,$(SPARES_OUT)/stamps/place.sha256,$(SPARES_STAMP) $(spares_place_scripts))
 	for file in $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/rcx_patterns.rules; do \
 	  test -s $$file || { echo "missing $$file"; exit 1; }; done
 	rm -f $(SPARES_OUT)/reports/*.rpt
 	mkdir -p $(SPARES_DB) $(SPARES_OUT)/logs
 	$(call spares_stage,place)
 
-$(SPARES_DB)/3_detailed_route.odb: $(SPARES_DB)/1_place.odb eco/spares/route.tcl flow/route_prepare.tcl
+$(SPARES_DB)/3_detailed_route.odb: $(call stamped,$(SPARES_OUT)/stamps/route.sha256,$(SPARES_DB)/1_place.odb \
+  eco/spares/route.tcl flow/route_prepare.tcl)
 	$(call spares_stage,route)
 
-$(SPARES_RESULTS)/revb_spares.odb: $(SPARES_DB)/3_detailed_route.odb eco/spares/finish.tcl
+$(SPARES_RESULTS)/revb_spares.odb: $(call stamped,$(SPARES_OUT)/stamps/finish.sha256,$(SPARES_DB)/3_detailed_route.odb \
+  eco/spares/finish.tcl)
 	$(call spares_stage,finish)
 
 # merged as revb_final.gds is, with the SRAMs left as empty cells and the LEF paths relative to the results

@@ -11,9 +11,12 @@ MURPHI_CC ?= cc
 
 model: $(MURPHI_MODELS:%=model-%)
 
-$(MURPHI_BUILD)/%.c: $(MURPHI_SOURCE)/%.m
+$(foreach model,$(MURPHI_MODELS),$(eval \
+  $(MURPHI_BUILD)/$(model).c: $(call stamped,$(MURPHI_BUILD)/stamps/$(model).sha256,$(MURPHI_SOURCE)/$(model).m)))
+
+$(MURPHI_BUILD)/%.c:
 	mkdir -p $(MURPHI_BUILD)
-	$(RUMUR) --threads $(MURPHI_THREADS) --deadlock-detection stuttering --pack-state off --output $@ $<
+	$(RUMUR) --threads $(MURPHI_THREADS) --deadlock-detection stuttering --pack-state off --output $@ $(MURPHI_SOURCE)/$*.m
 
 $(MURPHI_BUILD)/%.verifier: $(MURPHI_BUILD)/%.c
 	$(MURPHI_CC) -O2 -mcx16 -o $@ $< -lpthread
