@@ -47,7 +47,7 @@ SYNTH_ENV = SYNTH_OUT=$(SYNTH_OUT) NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN_N
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_SET_RC) tools/synth.tcl
+$(SYNTH_NETLIST): $(call stamped,$(SYNTH_OUT)/stamps/synth.sha256,$(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_SET_RC) tools/synth.tcl)
 	mkdir -p $(SYNTH_OUT)
 	$(SYNTH_ENV) $(GATESYN) --run-record $(SYNTH_OUT)/run.json tools/synth.tcl \
 	  > $(SYNTH_OUT)/synth.log 2>&1 || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
