@@ -53,7 +53,10 @@ proc scan_hops {chains} {
 # hold slack at the scan inputs, with a report of the worst paths
 proc scan_hold {stage} {
   estimate_parasitics -placement
-  set cells [get_cells -filter "ref_name =~ SDFH*"]
+  set cells [lmap cell [get_cells -filter "ref_name =~ SDFH*"] {
+    if {[string match spare_* [get_name $cell]]} continue
+    set cell
+  }]
   set slacks {}
   foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] eq "SI"} {
@@ -77,10 +80,16 @@ set block [ord::get_db_block]
 scan_hold before
 
 # chains as stitched, from each scan input
+# Spare flops are in no chain, and their scan inputs are on their cluster's tie net.
 set ::scan_path_buffers {}
 set total 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   incr total
   set source [scan_source [[$inst findITerm SI] getNet]]
   if {$source eq ""} {
@@ -91,6 +100,7 @@ foreach inst [$block getInsts] {
     set next($source) $inst
   }
 }
+puts "scan order: $spare_flops spare flops left out"
 set chains {}
 set flops 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {

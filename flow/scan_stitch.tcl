@@ -39,13 +39,19 @@ proc port_name {source} {
 }
 
 # scan flops by the clock port that reaches them through gates and buffers
+# Spare flops stay out of the chains, because their clock and scan pins belong to their cluster's tie net.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops $inst
-    set domain($inst) [port_name [source_of [[$inst findITerm CLK] getNet]]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
   }
+  lappend flops $inst
+  set domain($inst) [port_name [source_of [[$inst findITerm CLK] getNet]]]
 }
+puts "scan stitch: $spare_flops spare flops left out"
 
 # a first synchronizer stage samples an asynchronous port or a register of the other clock
 foreach inst $flops {
