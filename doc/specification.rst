@@ -1516,3 +1516,278 @@ its ID changed, scan trace and shift, four-state simulation with revision C's be
 sides, SLVT share, clock-path slew at every corner and mode, the hand-off views, the comparison
 refusing revision B against itself, the patch proof, the pipeline model's copy, the random test for
 seeds 2 to 100, and the walk tests and seeds that must fail on revision B.
+
+
+Wide derivative
+===============
+
+The wide derivative (release 1.5) is revision C laid out anew in a slot twice as wide as it is tall.
+Its function, ports, registers and ID (0x4154_4303) are revision C's, at a ``TRACKER_DEPTH`` of 48.
+Its netlist is revision C's RTL synthesized on the kit as updated, the netlist that the revision C
+comparison uses: 48,342 cells, of which 13,873 flops and 232 clock gates, and 14,693.6 um² with the
+macros. The 850 MHz flow builds the layout from that netlist with the raised layer RC and no cell of
+either reading of the ban, in build folders of its own, and ``flow/config_wide.mk`` lists what
+differs. The five released databases (the frozen layout, its kit-update ECO, the 900 MHz grade,
+revision B's tape-out database and revision C) stay as they are.
+
+Outline
+-------
+
+The slot allows at most the 850 MHz die's area (31,316 um²) at 2:1. With the 4.32 um margin for the
+M8 and M9 ring on every side and the core on whole rows (0.270 um) and sites (0.054 um), the largest
+core is 431 rows high and 4,470 sites wide. One row more would give a die of 250.56 by 125.28 um
+(31,390 um²).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - die
+     - 250.020 x 125.010 um, 31,255 um² (2.000:1)
+   * - core
+     - x 4.320 to 245.700, y 4.320 to 120.690 (241.380 x 116.370 um, 28,089 um²)
+   * - cells and macros, flops at their scan size
+     - 15,848 um² (8,825 um² of standard cells, 7,022 um² of SRAM)
+   * - starting utilization
+     - 0.564
+   * - rows outside the macros, their halos and the pin channels
+     - 18,083 um², of which 240 um² in the clock rows
+   * - standard cells in those rows at the start
+     - 48.8%
+
+Pins
+----
+
+Every data port is on the south edge, on M5, and the APB, clock, reset and scan ports are on the west
+edge, on M4. The north and east edges carry no signal pins. Pins stand at least four M5 tracks apart
+(0.192 um), so an edge holds at most 5.21 pins per um. Each group on the south edge gets a stretch in
+proportion to its pins, in the order of the table from west to east, with 2 um kept clear at each
+corner (``flow/pins_wide.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 42 10 26
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Place
+   * - south
+     - M5
+     - ``eng0_`` to ``eng3_``, engine 0 westmost
+     - 576
+     - x 2.00 to 125.01, 30.75 um each
+   * - south
+     - M5
+     - ``xlt_``, ``ep_treq_``, ``ep_tcpl_``, ``ep_inv_``, ``ep_icpl_``
+     - 626
+     - x 125.01 to 248.02, 20.83 um for ``xlt_``, 25.55 um for each stream
+   * - west
+     - M4
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 17
+     - y 8 to 35
+   * - west
+     - M4
+     - ``apb_psel`` to ``apb_pslverr``
+     - 81
+     - y 43.5 to 61.5
+   * - west
+     - M4
+     - ``clk``
+     - 1
+     - the middle (y 62.5)
+   * - west
+     - M4
+     - ``rst_n``, ``apb_pclk``, ``apb_presetn``
+     - 3
+     - y 63.5 to 69.5
+
+The east half of the south edge holds 626 pins in 123.01 um, 5.09 per um against the 5.21 that the
+spacing allows. The 850 MHz layout carries the same pins on its east edge in 149.6 um on M4 (4.18 per
+um). In the first placement every group is packed at exactly 0.192 um.
+
+Macros
+------
+
+The eight banks stand in one row along the north edge, ways 0 to 3 from west to east
+(``flow/macro_place_wide.tcl``). As in the 850 MHz layout, each way's tag bank is mirrored and faces
+its data bank across a 10 um pin channel, and the ways stand 2 um apart, so the row is
+8 x 16.72 + 4 x 10 + 3 x 2 = 179.76 um long, from the west core edge to x = 184.08. The read-data
+pins are at the south end of each bank, toward the logic below, and the address, control and clock
+pins at the north end. Those channel ends have no rows, so the row stands off the north core edge by
+the 2 um halo and four rows (3.24 um asked, 3.234 um placed with the pins on track), and each bank's
+clock buffer is placed on the site nearest to its clock pin in those four clock rows.
+
+The park SRAM stands flush with the north and east core edges, unmirrored, so that its pins face
+west into the column between way 3 and it. The east edge carries no pins in the derivative, which
+frees that corner, and the SRAM's clock pin at its top lies beside the clock rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Macro
+     - Origin (x, y), um
+     - Orientation (DEF)
+   * - tag bank of way k
+     - (4.32 + 45.44 k, 75.456)
+     - FN
+   * - data bank of way k
+     - (31.04 + 45.44 k, 75.456)
+     - N
+   * - park SRAM
+     - (228.98, 36.672), to y = 120.672
+     - N
+
+Regions
+-------
+
+``scripts/region_area.py units`` gives the cell area that each unit must hold, from the synthesized
+netlist before placement. Flops, clock gates and SRAMs belong to the unit that their instance name
+starts with. ``g_engine[k]`` and ``u_lookup.g_way[k]`` count per engine and per way, and the
+``l3_``, ``xlt_`` and ``g_xlt`` registers of ``u_lookup`` form the L3 stage. Every other cell goes to
+the unit that most of its loads belong to, taken from the registers back, and a lookup cell whose
+fan-in reads the banks of one way only counts with that way. Flops count at their scan size. The
+same script counts the rows of each region in a DEF and, with ``placed``, the cells that placement
+put there by their centres.
+
+.. list-table:: Regions (die coordinates, um), rows and cells from the netlist, density after placement
+   :header-rows: 1
+   :widths: 11 27 26 9 9 9 9
+
+   * - Region
+     - Boxes
+     - Units
+     - Rows, um²
+     - Cells, um²
+     - Density
+     - Placed
+   * - slices
+     - x 125.010 to 245.700, y 4.320 to 14.310
+     - the five stream slices
+     - 1,206
+     - 702
+     - 58.2%
+     - 48.2%
+   * - engines
+     - x 4.320 to 125.010, y 4.320 to 26.460
+     - engine port buffers and their slices
+     - 2,672
+     - 1,537
+     - 57.5%
+     - 52.4%
+   * - APB
+     - x 4.320 to 18.360, y 26.460 to 71.280
+     - APB slave, registers, reset synchronizers
+     - 629
+     - 316
+     - 50.3%
+     - 32.3%
+   * - middle
+     - x 18.360 to 110.160, y 26.460 to 71.280
+     - arbiter, lookup L1 and L2
+     - 4,115
+     - 622
+     - 15.1%
+     - 56.6%
+   * - way 0 to 3
+     - y 71.280 to 73.440, x from the way's west edge to the next way's (way 3 to 186.084)
+     - the way's compare and parity
+     - 98 each
+     - 38 each
+     - 39%
+     - 0.5 to 50.5%
+   * - tracker
+     - x 110.160 to 125.010, y 26.460 to 71.280; x 125.010 to 186.084, y 14.310 to 71.280;
+       x 186.084 to 226.962, y 14.310 to 119.610; x 226.962 to 245.700, y 14.310 to 34.560
+     - tracker, park controller, invalidation unit, L3
+     - 8,829
+     - 5,495
+     - 62.2%
+     - 53.2%
+   * - clock rows
+     - x 4.320 to 226.962, y 119.610 to 120.690
+     - bank clock buffers, placed with the clock tree
+     - 240
+     - 0
+     - 0%
+     - 15.1%
+   * - all
+     -
+     -
+     - 18,083
+     - 8,825
+     - 48.8%
+     - 51.9%
+
+The stream slices take a strip of 37 rows along the east half of the south edge, beneath their pins.
+The tracker region reaches from the slices and the engines up to the compare rows beneath ways 2 and
+3, and takes the column between way 3 and the park SRAM and the rows beneath the park SRAM. The L3
+stage, where the read data of the four ways merge and the tracker search decides, stands at its west
+edge. The region holds 8,829 um² of rows, against 10,363 um² for the same outline taken down to the
+south core edge, where the slice strip (1,206 um²) and the engines' corner (329 um²) lie. Its units
+need 62.2% of it at the start, above the placement's target density of 60%, while the middle region
+is left at 15.1%.
+
+Wire lengths
+------------
+
+The read data of the four ways now converge from one row of 180 um instead of two facing rows of
+89 um, and the bank address reaches a row twice as long. The set select is taken at the middle of the
+banks on the top edge of the logic beneath them (94.20, 73.44), and L3 at the tracker region's west
+edge (110.16, 71.28). In the 850 MHz layout both are taken in the band between the rows, the set
+select at its middle (65.76, 74.80) and L3 at its east end (112.20, 74.80). Lengths are Manhattan
+distances from these points to the pins, placed from the macro origins in each layout's placed DEF
+and the pins of the SRAM's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path
+     - Wide, um
+     - 850 MHz, um
+     - Difference
+     - Setup at 0.6 to 1.0 ps/um
+   * - bank address, from the set select to the farthest ``addr_in[7]``
+     - 115.4
+     - 93.2
+     - +22.2 um
+     - 13 to 22 ps lost
+   * - read data, from ``rd_out[0]`` to ``rd_out[63]`` of way 0's data bank to L3
+     - 83.3 to 101.5
+     - 89.4 to 107.6
+     - -6.1 um
+     - 4 to 6 ps gained
+   * - the same, to the median ``l3_frame`` register of the placement, (157.5, 70.2) and
+       (134.7, 80.2)
+     - 131.7 to 149.9
+     - 106.6 to 124.7
+     - +25.1 um
+     - 15 to 25 ps lost
+
+Way 0's read data travel no farther than in the 850 MHz layout, because L3 stands at 59% of the
+row's length rather than beyond the east end of a row half as long. The first placement put the L3
+registers beneath way 3 beside the tracker, 47 um east of that edge, and there the path is 25 um
+longer than in the frozen layout's placement. Either way the cost is small against the +115.5 ps of
+setup at SS that revision B's layout keeps (run 37).
+
+First placement
+---------------
+
+The first placement (no spare cells yet) fills every region to between 48% and 57%, but for the APB
+region, the compare rows and the clock rows. It moved 12% of the tracker's area, 35% of the
+invalidation unit's and 27% of L3's west into the middle region, and 45% of the engines' north of
+their region, so the tracker region came to 53.2% against 62.2% from the netlist. The 10 um density
+map peaks at 89% in the clock rows above way 2's pin channel (x 114 to 124 um), where the set
+registers and address selects stand beside the address pins. Elsewhere it reaches 65%, in the column
+between way 3 and the park SRAM, against 90 to 92% beside the park SRAM's pins in the 850 MHz layout
+at a depth of 48. With ideal clocks at SS the worst setup path has +68.8 ps, from
+``u_tracker.fill_entry[0]`` to ``u_lookup.l2_park_parity``, the endpoint that is also worst in the
+frozen layout's placement (+78.6 ps). The paths into ``l3_frame`` keep +157.1 ps and those to the
+bank address pins +158.2 ps. The runs are in *Wide derivative* (runs/), section Floorplan and first
+placement.
