@@ -78,12 +78,13 @@ define write_views
 	done
 endef
 
-.PHONY: views views-frozen views-eco views-900mhz views-revb views-revc views-check-bad
+.PHONY: views views-frozen views-eco views-900mhz views-revb views-revc views-wide views-check-bad
 
-# The five hand-offs. The eco keeps the outline and pins, the 900 MHz grade keeps them from the 850 MHz
+# The six hand-offs. The eco keeps the outline and pins, the 900 MHz grade keeps them from the 850 MHz
 # layout, revision B from the eco and revision C from revision B, so the abstracts may differ in
-# obstructions only. The comparison must then refuse an abstract with one pin moved.
-views: views-frozen views-eco views-900mhz views-revb views-revc
+# obstructions only. The comparison must then refuse an abstract with one pin moved. The wide
+# derivative has an outline and pins of its own, which its floorplan check holds.
+views: views-frozen views-eco views-900mhz views-revb views-revc views-wide
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/eco/boaster_atc.lef
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/900mhz/boaster_atc.lef
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/eco/boaster_atc.lef $(VIEWS_OUT)/revb/boaster_atc.lef

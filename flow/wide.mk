@@ -45,6 +45,13 @@ ci-wide:
 wide-signoff:
 	signoff run $(WIDE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
+# the hand-off, extracted with the kit update's raised capacitance as the ECOs are
+VIEWS_WIDE_DEF ?= $(wide_results)/6_final.def
+VIEWS_WIDE_GDS ?= $(wide_results)/6_final.gds
+
+views-wide: $(VIEWS_WIDE_GDS) $(VIEWS_WIDE_DEF) $(KIT_UPDATE)/banned_cells.txt flow/views.tcl
+	$(call write_views,wide,$(VIEWS_WIDE_DEF),$(VIEWS_WIDE_GDS),$(VIEWS_ECO_RC),$(VIEWS_ECO_RULES),boaster_atc)
+
 endif
 
 -include flow/wide_checks.mk

@@ -40,6 +40,25 @@ proc read_settings {path} {
 }
 read_settings $::env(FLOW_CONFIG)
 
+# The wide derivative names its plan, and a configuration that names none is the 850 MHz plan.
+set plan tall
+if {[dict exists $settings FLOORPLAN_PLAN]} {
+  set plan [dict get $settings FLOORPLAN_PLAN]
+}
+if {$plan ni {tall wide}} {
+  puts "FAIL floorplan plan $plan is not tall or wide"
+  exit 1
+}
+
+# wide plan: a 2:1 outline in the slot, one bank row along the north edge, data ports on the south edge
+if {$plan eq "wide"} {
+  set target_aspect 2.0
+  set die_area_limit 31316.0
+  set pair_gap 2.0
+  set south_layer M5
+  set west_layer M4
+}
+
 # A speed grade keeps the outline, pins and macros of the 850 MHz layout (REFERENCE_DEF) and does not
 # size its core, so its utilization is reported and bounded above only.
 set reference {}
@@ -57,7 +76,7 @@ set level_of_supply [[$tech findLayer $top_supply_layer] getRoutingLevel]
 if {[[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel] > $level_of_top} {
   lappend failures "signals may be routed on [dict get $settings MAX_ROUTING_LAYER], above $top_layer"
 }
-if {$reference eq "" && [dict get $settings FLOORPLAN_UTILIZATION] != $target_utilization} {
+if {$reference eq "" && $plan eq "tall" && [dict get $settings FLOORPLAN_UTILIZATION] != $target_utilization} {
   lappend failures "the floorplan is sized for [dict get $settings FLOORPLAN_UTILIZATION], not $target_utilization"
 }
 if {[dict get $settings SCAN_CHAINS] != $scan_chains} {
@@ -71,11 +90,45 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $target_aspect) > 0.01} {
   lappend failures [format "die aspect %.3f, not %.1f" $aspect $target_aspect]
 }
+if {$plan eq "wide"} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  if {$die_area > $die_area_limit} {
+    lappend failures [format "die area %.1f um2, above %.1f" $die_area $die_area_limit]
+  }
+
+  # core edges and rows on the site grid
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set site_height [$site getHeight]
+  foreach {edge offset pitch} [list west [expr {[$core xMin] - [$die xMin]}] $site_width \
+                                 east [expr {[$core xMax] - [$die xMin]}] $site_width \
+                                 south [expr {[$core yMin] - [$die yMin]}] $site_height \
+                                 north [expr {[$core yMax] - [$die yMin]}] $site_height] {
+    if {$offset % $pitch} {
+      lappend failures "core $edge edge at [um $offset] um is off the [um $pitch] um grid"
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $site_height
+        || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin]
+        || [$box yMax] > [$core yMax]} {
+      lappend failures "row [$row getName] is off the core's site grid"
+    }
+  }
+}
+
 set used 0.0
 set macros {}
 set cells {}
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # the wide plan is also checked after routing, where fill and decaps take the free rows
+  if {$plan eq "wide" && [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr fill
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -84,8 +137,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
-if {$reference ne ""} {
-  # the grade's netlist in the kept core, with the same room for growth as the 850 MHz layout
+if {$reference ne "" || $plan eq "wide"} {
+  # a core kept from the 850 MHz layout or given by the plan, with the same room for growth
   if {$utilization > $target_utilization + $placed_growth} {
     lappend failures [format "utilization %.3f, above %.2f" $utilization [expr {$target_utilization + $placed_growth}]]
   }
@@ -110,7 +163,14 @@ if {[llength $macros] != 9 || [array size bank] != 8 || ![info exists park]} {
   foreach way {0 1 2 3} {
     set tag $bank(tag,$way)
     set data $bank(data,$way)
-    if {$way < 2} {
+    if {$plan eq "wide"} {
+      set expected {MY R0}
+      set flush [expr {[$core yMax] - max([[$tag getBBox] yMax], [[$data getBBox] yMax])}]
+      set x [expr {[$core xMin] + $way * (2 * [[$tag getMaster] getWidth] + round(($pin_channel + $pair_gap) * $dbu))}]
+      if {abs([[$tag getBBox] xMin] - $x) > 0.1 * $dbu} {
+        lappend failures "way $way banks start at [um [[$tag getBBox] xMin]] um, not [um $x] um"
+      }
+    } elseif {$way < 2} {
       set expected {MY R0}
       set flush [expr {[$core yMax] - [[$tag getBBox] yMax]}]
     } else {
@@ -133,16 +193,29 @@ if {[llength $macros] != 9 || [array size bank] != 8 || ![info exists park]} {
     set row_left [expr {min($row_left, [[$tag getBBox] xMin])}]
     lappend keep_outs [list [[$tag getBBox] xMax] [[$tag getBBox] yMin] [[$data getBBox] xMin] [[$data getBBox] yMax]]
   }
-  if {[um [expr {$row_left - [$core xMin] - $halo}]] < $west_column} {
-    lappend failures "west column is [um [expr {$row_left - [$core xMin] - $halo}]] um"
-  }
   set park_box [$park getBBox]
-  if {[$park getOrient] ne "MY" || [um [expr {[$park_box yMin] - [$core yMin]}]] > 0.1} {
-    lappend failures "park buffer is [$park getOrient] and not flush with the south edge"
-  }
-  if {[$park_box xMin] < [[$bank(data,3) getBBox] xMax] \
-        || [$core xMax] - [$park_box xMax] < [[$park getMaster] getWidth]} {
-    lappend failures "park buffer is not between the south row and the east edge"
+  if {$plan eq "wide"} {
+    # park buffer in the north-east corner, pins facing west
+    set north_gap [um [expr {[$core yMax] - [$park_box yMax]}]]
+    set east_gap [um [expr {[$core xMax] - [$park_box xMax]}]]
+    if {[$park getOrient] ne "R0" || $north_gap < 0 || $north_gap > 0.1 || $east_gap < 0 || $east_gap > 0.1} {
+      lappend failures "park buffer is [$park getOrient], $north_gap um off the north and $east_gap um off the\
+        east core edge, not R0 and flush with both"
+    }
+    if {[$park_box xMin] - [[$bank(data,3) getBBox] xMax] < 2 * $halo} {
+      lappend failures "park buffer is not east of the bank row with both halos between"
+    }
+  } else {
+    if {[um [expr {$row_left - [$core xMin] - $halo}]] < $west_column} {
+      lappend failures "west column is [um [expr {$row_left - [$core xMin] - $halo}]] um"
+    }
+    if {[$park getOrient] ne "MY" || [um [expr {[$park_box yMin] - [$core yMin]}]] > 0.1} {
+      lappend failures "park buffer is [$park getOrient] and not flush with the south edge"
+    }
+    if {[$park_box xMin] < [[$bank(data,3) getBBox] xMax] \
+          || [$core xMax] - [$park_box xMax] < [[$park getMaster] getWidth]} {
+      lappend failures "park buffer is not between the south row and the east edge"
+    }
   }
 
   # keep-outs: no row reaches into a halo or a pin channel, so no cell can be legalized there
@@ -163,16 +236,25 @@ if {[llength $macros] != 9 || [array size bank] != 8 || ![info exists park]} {
   }
 }
 
-# pin sides, clk at the middle of the north edge
+# pin sides, clk at the middle of the north edge, or of the west edge in the wide plan
+set edge_count [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  switch -glob -- $name {
-    eng* { set side west }
-    ep_* - xlt_* { set side east }
-    apb_* - clk - rst_n { set side north }
-    scan_* { set side south }
-    default { set side none }
+  if {$plan eq "wide"} {
+    switch -glob -- $name {
+      eng* - ep_* - xlt_* { set side south }
+      apb_* - clk - rst_n - scan_* { set side west }
+      default { set side none }
+    }
+  } else {
+    switch -glob -- $name {
+      eng* { set side west }
+      ep_* - xlt_* { set side east }
+      apb_* - clk - rst_n { set side north }
+      scan_* { set side south }
+      default { set side none }
+    }
   }
   set pins [$bterm getBPins]
   if {![llength $pins]} {
@@ -185,8 +267,98 @@ foreach bterm [$block getBTerms] {
   if {$found ne $side} {
     lappend failures "port $name is on the $found edge, not the $side"
   }
-  if {$name eq "clk" && abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) > 0.05 * [$die dx]} {
-    lappend failures "clk is not at the middle of the north edge"
+  if {$plan eq "tall"} {
+    if {$name eq "clk" && abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) > 0.05 * [$die dx]} {
+      lappend failures "clk is not at the middle of the north edge"
+    }
+    continue
+  }
+  dict incr edge_count $found
+  set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
+  set wanted [expr {$side eq "south" ? $south_layer : $west_layer}]
+  if {$found eq $side && [$layer getName] ne $wanted} {
+    lappend failures "port $name is on [$layer getName], not $wanted"
+  }
+  if {$found eq "south"} {
+    set south_x($name) [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  if {$name eq "clk"} {
+    set clock_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($clock_y - ([$die yMin] + [$die yMax]) / 2.0) > 0.05 * [$die dy]} {
+      lappend failures "clk is at [um $clock_y] um, not at the middle of the west edge"
+    }
+  }
+}
+
+# Wide plan, south edge from the west: each engine's port as one group in bit order, engine 0 first, all on
+# the west half, then the translated port and the endpoint streams on the east half.
+if {$plan eq "wide"} {
+  proc bits {port width} {
+    set names {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names "$port\[$bit\]"
+    }
+    return $names
+  }
+  set groups {}
+  foreach engine {0 1 2 3} {
+    set names [list eng${engine}_req_valid eng${engine}_req_ready {*}[bits eng${engine}_req_data 112]]
+    lappend names eng${engine}_flt_valid eng${engine}_flt_ready {*}[bits eng${engine}_flt_data 28]
+    lappend groups eng${engine}_ west $names
+  }
+  foreach {stream width} {xlt_ 104 ep_treq_ 128 ep_tcpl_ 128 ep_inv_ 128 ep_icpl_ 128} {
+    lappend groups $stream east [list ${stream}valid ${stream}ready {*}[bits ${stream}data $width]]
+  }
+
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set south_ports 0
+  set previous {}
+  foreach {group half names} $groups {
+    incr south_ports [llength $names]
+    set placed {}
+    set wrong_half 0
+    set breaks 0
+    set first_break {}
+    foreach name $names {
+      if {[$block findBTerm $name] eq "NULL"} {
+        lappend failures "port $name is missing"
+        continue
+      }
+      if {![info exists south_x($name)]} continue
+      set x $south_x($name)
+      if {($half eq "west") != ($x < $middle)} {
+        incr wrong_half
+      }
+      if {[llength $placed] && $x <= [lindex $placed end 1]} {
+        incr breaks
+        if {$first_break eq {}} {
+          set first_break "$name at [um $x] um is not east of [lindex $placed end 0] at [um [lindex $placed end 1]] um"
+        }
+      }
+      lappend placed [list $name $x]
+    }
+    if {$wrong_half} {
+      lappend failures "$wrong_half ports of group $group are not on the $half half of the south edge"
+    }
+    if {$breaks} {
+      lappend failures "group $group is out of bit order at $breaks ports, first $first_break"
+    }
+    if {[llength $placed]} {
+      set xs [lmap entry $placed {lindex $entry 1}]
+      if {[llength $previous] && [tcl::mathfunc::min {*}$xs] <= [lindex $previous 1]} {
+        lappend failures "group $group does not lie east of group [lindex $previous 0]"
+      }
+      set previous [list $group [tcl::mathfunc::max {*}$xs]]
+    }
+  }
+  foreach edge {north east} {
+    if {[dict exists $edge_count $edge]} {
+      lappend failures "[dict get $edge_count $edge] ports on the $edge edge"
+    }
+  }
+  if {![dict exists $edge_count south] || [dict get $edge_count south] != $south_ports} {
+    lappend failures "[expr {[dict exists $edge_count south] ? [dict get $edge_count south] : 0}] ports on\
+      the south edge, not $south_ports"
   }
 }
 
@@ -256,6 +428,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     continue
   }
   set inst [lindex $next($port) 0]
+  set chained($inst) 1
   set clock [clock_of $inst]
   set length 1
   while {[info exists next($inst)]} {
@@ -264,6 +437,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     set inst [lindex $next($inst) 0]
+    set chained($inst) 1
     if {[clock_of $inst] ne $clock} {
       lappend failures "chain $chain mixes $clock and [clock_of $inst] at [$inst getName]"
     }
@@ -281,7 +455,39 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   incr stitched $length
 }
-if {$stitched != [llength $flops]} {
+# The wide flow places spare cells before routing. A spare flop stays out of the chains with its clock pin
+# on a tie-low net until an ECO uses it, and every other flop must be in a chain.
+proc tied_low {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set spare_flops 0
+if {$plan eq "wide"} {
+  set unchained {}
+  foreach inst $flops {
+    if {[info exists chained($inst)]} continue
+    if {![string match spare_* [$inst getName]]} {
+      lappend unchained [$inst getName]
+    } elseif {[tied_low $inst]} {
+      incr spare_flops
+    } else {
+      lappend failures "spare scan flop [$inst getName] is in no chain, and its clock pin is not tied low"
+    }
+  }
+  if {[llength $unchained]} {
+    set more [expr {[llength $unchained] > 10 ? " and [expr {[llength $unchained] - 10}] more" : ""}]
+    lappend failures "[llength $unchained] of [llength $flops] scan flops in no chain:\
+      [join [lrange $unchained 0 9] {, }]$more"
+  }
+} elseif {$stitched != [llength $flops]} {
   lappend failures "chains hold $stitched of [llength $flops] scan flops"
 }
 
@@ -388,5 +594,13 @@ if {[llength $failures]} {
   puts "[llength $failures] floorplan failures"
   exit 1
 }
-puts [format "floorplan checks passed: utilization %.3f, aspect %.3f, %d macros, %d scan flops in %d chains" \
-  $utilization $aspect [llength $macros] [llength $flops] $scan_chains]
+if {$plan eq "wide"} {
+  puts [format "floorplan wide: die %.3f by %.3f um, %.1f um2, %d ports on the south edge, %d on the west, %d fill cells\
+    left out of the utilization" [um [$die dx]] [um [$die dy]] $die_area [dict get $edge_count south] \
+    [dict get $edge_count west] $fill]
+  puts [format "floorplan checks passed: utilization %.3f, aspect %.3f, %d macros, %d scan flops in %d chains, %d spare\
+    scan flops apart" $utilization $aspect [llength $macros] $stitched $scan_chains $spare_flops]
+} else {
+  puts [format "floorplan checks passed: utilization %.3f, aspect %.3f, %d macros, %d scan flops in %d chains" \
+    $utilization $aspect [llength $macros] [llength $flops] $scan_chains]
+}
