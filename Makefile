@@ -55,7 +55,7 @@ endif
 endif
 endif
 
-.PHONY: all lint bench ci ci-function ci-early ci-eco ci-revb ci-revc signoff revision-b-checks revision-c-checks \
+.PHONY: all lint bench ci ci-lane-flow ci-lane-function ci-lane-wide ci-function ci-early ci-eco ci-revb ci-revc signoff revision-b-checks revision-c-checks \
   own-checks slvt-final eco-checks
 
 all: layout
@@ -68,8 +68,34 @@ lint:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# what every landing must pass
-ci: ci-function ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade ci-revb ci-revc
+# What every landing must pass, in three lanes side by side that share no build folder: the 850 MHz
+# flow and what reads its placement, the function checks with the benches of revisions B and C, and
+# the wide derivative. The inputs that several lanes read are made first. Each sign-off run takes
+# fewer threads than alone, which changes only its run time.
+CI_OUT ?= build/ci
+ci_lane_flow := ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade
+ci_lane_function := ci-function ci-revb ci-revc
+ci_lane_wide := ci-wide
+ci_steps := $(ci_lane_flow) $(ci_lane_function) $(ci_lane_wide)
+
+ci:
+	rm -rf $(CI_OUT)
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory kit-update revb-source revc-source $(GRADE_PLATFORM)/setRC.tcl
+	-$(MAKE) --no-print-directory -j 3 ci-lane-flow ci-lane-function ci-lane-wide SIGNOFF_CORES=5
+	@passed=$$(grep -c " passed$$" $(CI_OUT)/summary.txt); failed=$$(grep -c " failed$$" $(CI_OUT)/summary.txt); \
+	  echo "ci: $$passed passed, $$failed failed, of $(words $(ci_steps)) steps"; \
+	  test $$passed -eq $(words $(ci_steps))
+
+ci-lane-%:
+	@for step in $(ci_lane_$*); do \
+	  echo "ci: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    echo "ci: make $$step passed" | tee -a $(CI_OUT)/summary.txt; \
+	  else \
+	    tail -40 $(CI_OUT)/$$step.log; echo "ci: make $$step failed" | tee -a $(CI_OUT)/summary.txt; \
+	  fi; \
+	done
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -189,7 +215,7 @@ part-wide-checks: part-wide-layout
 
 # The hand-offs and revision B's and C's checks write and read one another's views in build/views, so
 # they run one after another, each whatever became of the one before.
-part-views-lane: part-layout part-eco part-grade-layout part-spares part-revc-eco
+part-views-lane: part-layout part-eco part-grade-layout part-spares part-revc-eco part-wide-layout
 	-$(MAKE) --no-print-directory -j1 -S part-views
 	-$(MAKE) --no-print-directory -j1 -S part-revision-b-checks
 	-$(MAKE) --no-print-directory -j1 -S part-revision-c-checks
