@@ -81,13 +81,14 @@ ci_steps := $(ci_lane_flow) $(ci_lane_function) $(ci_lane_wide)
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
+	touch $(CI_OUT)/summary.txt
 	$(MAKE) --no-print-directory kit-update revb-source revc-source $(GRADE_PLATFORM)/setRC.tcl
 	-$(MAKE) --no-print-directory -j 3 ci-lane-flow ci-lane-function ci-lane-wide SIGNOFF_CORES=5
 	@passed=$$(grep -c " passed$$" $(CI_OUT)/summary.txt); failed=$$(grep -c " failed$$" $(CI_OUT)/summary.txt); \
 	  echo "ci: $$passed passed, $$failed failed, of $(words $(ci_steps)) steps"; \
 	  test $$passed -eq $(words $(ci_steps))
 
-ci-lane-%:
+ci-lane-flow ci-lane-function ci-lane-wide: ci-lane-%:
 	@for step in $(ci_lane_$*); do \
 	  echo "ci: make $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
