@@ -7,7 +7,8 @@ count of gcell edges over their adjusted capacity, first pass and final; DRC is 
 the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 31 is the frozen layout of
 record and run 32 its ECO (runs 24 and 26 were those of release 1.0), run 33 is the 900 MHz
 grade, run 36 is revision B, a functional ECO of run 32, run 37 is revision B's tape-out database
-(run 36 with spare cells) and run 41 is revision C, a metal-only ECO of run 37. For an ECO run the overflow
+(run 36 with spare cells), run 41 is revision C, a metal-only ECO of run 37, and run 43 is the wide
+derivative, revision C laid out anew in a 2:1 outline. For an ECO run the overflow
 is what its incremental global route reads from the frozen database.
 
 .. list-table::
@@ -372,6 +373,24 @@ is what its incremental global route reads from the frozen database.
      - 0, 0
      - die 31,316 um2, cells 10,085 um2, 60.8%, 0 cells moved, 56 nets rerouted
      - *Revision C*
+   * - 42
+     - wide derivative without spares, to GDS, sign-off's slack, electrical and clocks only
+     - +68.1 ps (raised rules)
+     - 0
+     - +6.5 ps (fast)
+     - 78 edges, free tracks left
+     - 0, not run
+     - die 31,255 um2, 2:1
+     - *Wide derivative*
+   * - 43
+     - wide derivative with spares placed in the flow, whole sign-off
+     - +74.0 ps (raised rules)
+     - 0
+     - +6.53 ps (fast)
+     - 70 edges, free tracks left
+     - 0, 0
+     - die 31,255 um2, cells 10,022 um2, 60.9%
+     - *Wide derivative*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the
 figures of the recorded sign-off run, against which each later run is compared.

@@ -172,5 +172,146 @@ data reach L3 at the tracker region's west edge in 83.3 to 101.5 um against 89.4
 read data run 131.7 to 149.9 um against 106.6 to 124.7 um in the frozen layout's placement
 (+25.1 um, 15 to 25 ps). The estimate of about 105 um more on both paths is not borne out.
 
-Not judged here: the clock tree and later stages of ``build/flow_wide``, beyond the SRAM clock
-buffers above, and the spare cells, which that stage adds.
+The clock tree and later stages are judged in runs 42 and 43 below.
+
+
+Run 42, the first layout without spares
+---------------------------------------
+
+Run 42 took that placement on to GDS before the spare cells were written into the flow, to judge
+timing and routing first (``build/flow_wide_run42``). The clock tree stage stopped at once: the site
+search for the buffer behind the clk pin moves a site that overlaps a row's end cap to the side of
+the cap that faces the pin, and on the west edge that side is outside every row. The park SRAM's clock
+pin, at the east end of its rows, met the same rule and got its buffer 86.3 um away. The search now
+takes the far side of the cap when the near side leaves no site within 5 um (``flow/clock_finish.tcl``);
+the released layouts find theirs within 2.7 um and never reach that branch.
+
+.. list-table:: Run 42, setup at SS and hold at FF (raised layer RC)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Setup
+     - Hold
+     - Global route
+   * - placement, ideal clocks
+     - +68.8 ps
+     - not timed
+     -
+   * - after the tree and its repair
+     - +35.0 ps
+     - +5.9 ps
+     -
+   * - global route
+     - +45.4 ps
+     - +6.3 ps
+     - 78 edges over, each with free tracks
+   * - final, flow's extraction
+     - +51.5 ps
+     - +6.5 ps
+     - router 0 violations
+   * - sign-off, ``--only slack,electrical,clocks``
+     - +68.1 ps
+     - +6.5 ps
+     -
+
+With timing met by 68 ps before spares, the layout went ahead unchanged with the spare cells added.
+
+Run 43, the derivative of record
+--------------------------------
+
+Run 43 is ``make wide-layout`` at 8 threads from commit a985ac6, with the spare cells placed as the clock
+tree stage starts (*Boaster-ATC Specification*, section Wide derivative). Its sign-off is
+``build/signoff/boaster_atc_wide`` (``signoff run signoff/boaster_atc_wide.toml --record``, excerpt in
+``signoff_wide43.txt``): SIGNOFF PASS, 28 checks.
+
+.. code-block:: text
+
+  cluster targets: 31 on the grid of 9 by 5, 4 at pin channel ends, 7 for cells beyond 18 um
+  spare cells: 630 in 42 clusters, 1.15% of 54661 logic cells
+  farthest logic cell from a cluster centre: 17.95 um, g_engine\[2\].u_port.g_entry\[3\].entry\[22\]$_DFF_P_
+  spare flops with a clock: 0
+  scan order: 84 spare flops left out
+
+.. list-table:: Run 43 by stage
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Global route
+   * - placement, ideal clocks
+     - +68.8 ps
+     - not timed
+     -
+   * - after the tree and its repair
+     - +38.0 ps
+     - +7.2 ps
+     -
+   * - global route
+     - +35.6 ps
+     - +6.4 ps
+     - 70 edges over, each with free tracks
+   * - final, flow's extraction
+     - +65.7 ps
+     - +6.5 ps
+     - router 0 violations
+   * - sign-off
+     - +74.0 ps
+     - +6.53 ps
+     - deck 0
+
+The worst path after routing ends where the worst at placement did, at ``u_lookup.l2_park_parity``,
+now from ``u_tracker.fill_entry[1]`` through the tracker's free-entry logic and the parity tree
+(+74.0 ps). The SRAM read path and the bank address select are not among the worst, so the longer row
+costs less than the margin: revision C's run 41 has +46.6 ps on the same limits, where its metal-only
+change put the ports' requests on the bank address select.
+
+.. list-table:: Run 43 against revision C (run 41), sign-off figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Wide derivative (run 43)
+     - Revision C (run 41)
+   * - die
+     - 250.020 x 125.010 um, 31,255 um²
+     - 209.358 x 149.580 um, 31,316 um²
+   * - setup at SS / hold at FF
+     - +74.0 ps / +6.53 ps
+     - +46.6 ps / +6.06 ps
+   * - placed cells, cell area, utilization
+     - 59,442, 10,022 um², 60.9%
+     - 59,753, 10,085 um², 60.8%
+   * - spare cells
+     - 630 in 42 clusters, 17.95 um at most
+     - 600 in 40 clusters, 24 used, 17.38 um at most
+   * - wire length
+     - 599,702 um
+     - 664,835 um
+   * - power on the workload
+     - 57.22 mW (estimate)
+     - 57.23 mW (estimate)
+   * - static IR drop
+     - 1.46% (estimate)
+     - 2.57% (estimate)
+   * - clock latency / skew at SS
+     - 273.8 ps / 41.5 ps
+     - 279.2 ps / 45.6 ps
+   * - clock-path slew, own measurement, every corner and mode
+     - 47.9 ps (SS)
+     - 56.2 ps (SS)
+   * - SLVT share
+     - 3.7%
+     - 6.0%
+   * - DRC, router and deck
+     - 0 and 0
+     - 0 and 0
+
+The own checks (``make wide-checks``) passed on run 43, each new one refusing its failing input: the
+floorplan with the derivative's outline, pins and macros (utilization 0.609 without fill), no banned
+cell among 59,451 instances, the scan trace with the 84 spare flops apart and shift through all eight
+chains, the four-state simulation with revision C's testbench, the SLVT share, clock-path slew at SS,
+TT and FF in both modes (47.9 ps at most), the spare report (17.95 um) and the final netlist's
+equivalence with revision C's RTL.
