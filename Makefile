@@ -71,7 +71,8 @@ bench:
 # What every landing must pass, in three lanes side by side that share no build folder: the 850 MHz
 # flow and what reads its placement, the function checks with the benches of revisions B and C, and
 # the wide derivative. The inputs that several lanes read are made first. Each sign-off run takes
-# fewer threads than alone, which changes only its run time.
+# fewer threads than alone, which changes only its run time. Each step runs serially, since the
+# layout flow's own make is not safe under -j.
 CI_OUT ?= build/ci
 ci_lane_flow := ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade
 ci_lane_function := ci-function ci-revb ci-revc
@@ -91,7 +92,7 @@ ci:
 ci-lane-flow ci-lane-function ci-lane-wide: ci-lane-%:
 	@for step in $(ci_lane_$*); do \
 	  echo "ci: make $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory -j1 $$step > $(CI_OUT)/$$step.log 2>&1; then \
 	    echo "ci: make $$step passed" | tee -a $(CI_OUT)/summary.txt; \
 	  else \
 	    tail -40 $(CI_OUT)/$$step.log; echo "ci: make $$step failed" | tee -a $(CI_OUT)/summary.txt; \
