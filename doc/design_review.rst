@@ -8,8 +8,8 @@ for no change. Cases R1 to R12 were found in the plan as first written, S1 to S6
 after those fixes, E1 to E6 in the plan of the kit-update ECO, after the frozen design's first
 sign-off, P1 to P8 in the plan for the releases after 1.0 (the clock tree at the slow corner
 and the 900 MHz speed grade), B1 to B8 in the plan of revision B, the 48-bit address check made
-by functional ECO, and C1 to C8 in the plan of release 1.4, spare cells in revision B's database and
-revision C by metal-only ECO. A bench run is named by its plusargs, a protocol model by its name in
+by functional ECO, C1 to C8 in the plan of release 1.4, spare cells in revision B's database and
+revision C by metal-only ECO, and W1 to W5 in the plan of release 1.5, the wide derivative. A bench run is named by its plusargs, a protocol model by its name in
 *Boaster-ATC Protocol Models*, and a synthesis or layout result by its record in runs/.
 
 .. list-table::
@@ -409,3 +409,46 @@ revision C by metal-only ECO. A bench run is named by its plusargs, a protocol m
      - Clusters also stand at the ends of the pin channels and in the clock rows; the spare report
        gives the largest distance.
      - ``make spare-report`` on revision B's tape-out database: 17.38 um at most
+   * - W1
+     - The tracker alone needs about 4,700 um² of synthesized cells at 48 entries, and the column east
+       of way 3 with the rows under the park SRAM give only about 5,400 um² of rows, where the 850 MHz
+       layout gave the same logic 11,300 um² and still peaked at about 90% beside the park SRAM.
+     - serious
+     - The tracker's region takes the band east of x = 110 um beneath ways 2 and 3 as well, with L3 at
+       its west edge, and the specification derives each region's rows and density from the netlist
+       before the first placement. Derived: 8,829 um² of rows for 5,495 um² of cells (62.2%); the
+       placer spread it to 53.2% and the density map peaks at 65% outside the clock rows.
+     - *Boaster-ATC Specification*, section Wide derivative (region table); *Wide derivative*, section
+       Floorplan and first placement (density map and worst paths, +68.8 ps)
+   * - W2
+     - Running the released builds side by side at fewer threads changes their placement and routing,
+       and revision C's patch names run 37's nets and instances, so ``make signoff`` would stop in
+       revision C's ECO.
+     - serious
+     - Every released build runs at the thread count of its record whatever the command line says,
+       and a build goal given another count stops; side by side changes only the run time. Each
+       released DEF is compared with ``runs/released_defs.sha256``.
+     - The uninterrupted ``make signoff`` of release 1.5 in a clean checkout (*Releases*)
+   * - W3
+     - Spares placed before the tree meet the scan reorder after it, which stops at a scan input
+       driven by neither a scan flop nor a scan input, and a spare's scan input is on its tie net;
+       placed before global placement they would be stitched into chains with their clocks tied low.
+     - minor
+     - Spares are placed as the tree stage starts, after the stitch; the stitch and the reorder leave
+       every spare flop out and count it (84 in run 43).
+     - ``make wide-scan-trace``, ``wide-scan-unchained-bad`` and ``wide-scan-sim`` on run 43
+   * - W4
+     - A bank row flush with the north core edge leaves no rows beside the bank clock pins, and the
+       bank clock buffers would go about 44 um away, where run 5 measured up to 83.8 ps of slew.
+     - minor
+     - The bank row stands off the north core edge by the halo and clock rows; only the park SRAM is
+       flush. Each bank buffer stands 2.6 to 2.7 um from its pin in run 43.
+     - ``make wide-clock-slew``: 47.9 ps at most, SS, TT and FF, both modes
+   * - W5
+     - At about 5.2 pins per um only ``ep_icpl_`` lands under the park SRAM, and the band is not 69 um
+       high over the whole width, so slices placed under the park SRAM would sit far from their pins.
+     - minor
+     - The slices take a strip of about 10 um along the whole east half of the south edge, each
+       above its pins, out of the tracker's region.
+     - The specification's region table (slices 58.2% from the netlist, 48.2% placed);
+       ``make wide-floorplan`` (pin sides and order) and ``wide-floorplan-bad``

@@ -4,9 +4,11 @@ Boaster-ATC Integration Notes
 
 Boaster-ATC is delivered to the chip's top level as one flat hard block in ASAP7, with its nine
 SRAM macros inside. The top sees the block's pins on its four edges, two clocks, two resets, the
-scan ports and the M9 supply straps. Three databases are handed off: the frozen one built with the
-kit as installed and the ECO that follows the kit update, both at 850 MHz, and the 900 MHz speed
-grade built on the kit update. All three have the same outline and pins.
+scan ports and the M9 supply straps. Six databases are handed off: the frozen one built with the
+kit as installed and the ECO that follows the kit update, both at 850 MHz, the 900 MHz speed grade
+built on the kit update, revision B's tape-out database, revision C, and the wide derivative of
+revision C for a 2:1 slot. The first five have the same outline and pins; the wide derivative has
+its own (section Wide derivative).
 The ports and their behaviour are defined in *Boaster-ATC Interface*, and the design in
 *Boaster-ATC Specification*.
 
@@ -324,13 +326,88 @@ time-out allows for the longer walk. The figures that a host or an engine can re
 *Boaster-ATC Interface*, section Invalidations under traffic.
 
 
+Wide derivative
+===============
+
+The wide derivative (release 1.5) is revision C for a second accelerator whose slot is twice as wide
+as it is tall, at the top of its fabric, with every data port coming from below and the APB, clock
+and reset spine on the west side. Software sees revision C: the same registers, ID 0x4154_4303 and
+behaviour at every port, and the same port timing budgets. The block is synthesized and laid out anew
+(run 43), so its netlist, tree and routing are its own, and it carries 630 spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 50 10 20
+
+   * - Edge
+     - Layer
+     - Ports, from west to east or from south to north
+     - Pins
+     - Place (um from the die's south-west corner)
+   * - south
+     - M5
+     - ``eng0_`` to ``eng3_``, each engine's request and fault pins one group in bit order
+     - 576
+     - x 5.2 to 121.9
+   * - south
+     - M5
+     - ``xlt_``, ``ep_treq_``, ``ep_tcpl_``, ``ep_inv_``, ``ep_icpl_``
+     - 626
+     - x 125.5 to 247.3
+   * - west
+     - M4
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     - y 8.0 to 34.9
+   * - west
+     - M4
+     - the APB port, ``apb_psel`` to ``apb_pslverr``
+     - 81
+     - y 46.0 to 61.4
+   * - west
+     - M4
+     - ``clk`` at the middle, then ``rst_n``, ``apb_presetn``, ``apb_pclk``
+     - 4
+     - y 62.5 to 63.9
+
+The die is 250.020 by 125.010 um (31,255 um², 2:1), with a core of 241.380 by 116.370 um and the M9
+supply pins and the M8 and M9 ring as in the other databases. No pin is on the north or east edge.
+Pins stand at least 0.192 um apart (four M5 tracks), and the streams' half of the south edge carries
+5.1 pins per um. The eight banks stand in one row along the north edge and the park SRAM in the
+north-east corner. The abstract (``build/views/wide/boaster_atc.lef``) is 250.02 by 125.01 um and,
+as the others, obstructs the block's area on M1 to M8 and leaves its M9 supply pins open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Wide derivative (run 43)
+     - Revision C (run 41)
+   * - setup slack at SS / hold slack at FF
+     - +74.0 ps / +6.53 ps (raised rules)
+     - +46.6 ps / +6.06 ps
+   * - clock latency at SS, mean at the registers
+     - 273.8 ps
+     - 279.2 ps
+   * - worst clock-path slew, any corner and mode
+     - 47.9 ps at SS
+     - 56.2 ps at SS
+   * - cells
+     - 59,442 placed, 630 of them spares
+     - 59,753, 600 spares, 24 of them used
+   * - power on the workload, static IR drop
+     - 57.22 mW, 1.46% (estimates)
+     - 57.23 mW, 2.57% (estimates)
+
+
 Hand-off views
 ==============
 
 ``make views`` writes the frozen hand-off into ``build/views/frozen``, the ECO's into
 ``build/views/eco``, the 900 MHz grade's into ``build/views/900mhz``, revision B's tape-out database's
-into ``build/views/revb`` and revision C's into ``build/views/revc``. The five folders hold the same
-twelve files, and no built view is committed.
+into ``build/views/revb``, revision C's into ``build/views/revc`` and the wide derivative's into
+``build/views/wide``. The six folders hold the same twelve files, and no built view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +482,7 @@ own cell derates apply to them as to any cell. The setup and hold checks at the 
 contain the block's derates. In the shift models ``scan_en``, ``rst_n`` and ``apb_presetn`` are held
 by case analysis and have no checks.
 
-The SPEF and Liberty of the ECO, the grade and revisions B and C come from the raised extraction rules,
+The SPEF and Liberty of the ECO, the grade, revisions B and C and the wide derivative come from the raised extraction rules,
 and the grade's SDCs are its own, with ``clk`` at 1.111 ns. The grade's timing models carry the same library names as
 the 850 MHz ones, since a top loads the views of one database. Arcs through the SRAM macros rest
 on their typical-only views with a 10% derate and are estimates.
@@ -415,8 +492,7 @@ Sign-off status
 ===============
 
 ``make signoff`` builds the frozen database, the ECO, the 900 MHz grade, revision B's tape-out
-database and revision C from a clean checkout, runs the sign-off on all five and the project's own
-checks on each layout, and fails if any of them
-fails. A database is signed off only when its configuration gives SIGNOFF PASS and every own check on
+database, revision C and the wide derivative from a clean checkout, runs the sign-off on all six and
+the project's own checks on each layout, and fails if any of them fails. A database is signed off only when its configuration gives SIGNOFF PASS and every own check on
 its layout passes. The README
 states the current status and the release.

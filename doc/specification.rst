@@ -1791,3 +1791,91 @@ at a depth of 48. With ideal clocks at SS the worst setup path has +68.8 ps, fro
 frozen layout's placement (+78.6 ps). The paths into ``l3_frame`` keep +157.1 ps and those to the
 bank address pins +158.2 ps. The runs are in *Wide derivative* (runs/), section Floorplan and first
 placement.
+
+Spare cells
+-----------
+
+The derivative carries spare cells from its first layout, so that a later metal-only change can be
+made as revision C was. They are the clusters of revision B's tape-out database, with the same cells,
+ties, names and dont_touch, placed by the same code (``eco/spares/plan.tcl``) from
+``flow/spares.tcl`` as the clock tree stage starts, after placement and before the tree, the repairs
+and routing. The tree and the repairs then legalize around them, and their tie nets are routed with
+the rest. A keep-out of 3 um around each bank clock pin and the ``clk`` port leaves the sites that
+the clock buffers take there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - places
+     - 31 clusters on a 9 by 5 grid (26.8 by 23.3 um; the 14 points over the bank row dropped), 4 at
+       the ends of the pin channels in the clock rows, and 7 for cells and row sites beyond 18 um
+   * - count
+     - 630 cells in 42 clusters, 1.15% of the 54,661 logic cells at the tree stage and 1.07% of the
+       58,812 of the routed layout
+   * - reach
+     - every logic cell within 17.95 um of a cluster's centre; the spare report fails above 20 um
+
+The 80 spare flops of a tape-out database never meet scan: the spares come after the stitch, and
+the reorder after the tree leaves every ``spare_`` flop out and counts it (84 here), since a spare's
+scan input is on its tie net and would end the reorder's walk. No spare flop is a sink of the tree.
+
+Build
+-----
+
+``flow/wide.mk`` runs each 850 MHz step again with the derivative's variables in ``build/flow_wide``:
+``make wide-flow-STEP`` is ``make STEP`` of the derivative, and ``make wide-layout`` builds it to GDS
+at 8 threads. Its netlist is revision C's synthesized netlist in ``build/revc/synth``. What differs
+from the 850 MHz flow is in ``flow/config_wide.mk``: the outline, the pin script, the macro placement,
+no reshaped power stacks (the 850 MHz layout's neck between the two bank rows does not exist here),
+the spare cells, the updated kit's platform copy and both readings of the ban, as for the 900 MHz
+grade. Every stage is redone when the content of a committed file that it reads changes.
+
+Sign-off and own checks
+-----------------------
+
+``signoff/boaster_atc_wide.toml`` includes the locked limits of the 850 MHz block, takes the raised
+extraction rules at SS, TT and FF and both modes, and has revision C's RTL and testbench as its design,
+with the derivative's own synthesized netlist as ``files.synth``. It has no ``[frozen]`` table.
+``make wide-checks`` runs the own checks on the derivative's layout, each new one with a failing input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Target
+     - Measure
+     - Make target
+   * - floorplan
+     - 2:1 outline within 31,316 um², core and rows on the grid, utilization at most 66%, the bank
+       row's positions, orientations and stand-off, the park SRAM flush in the north-east corner, pin
+       sides and layers, the nine south groups in order and in bit order, ``clk`` at the middle of
+       the west edge, no pin on the north or east edge, chains with spare flops apart; refused with
+       two engine groups swapped, a pin on the north edge, a spare renamed or clocked
+     - ``wide-floorplan``, ``wide-floorplan-bad``
+   * - no banned instance
+     - the derived list and BUFx3, exactly 0; a netlist with a BUFx3 and an xp cell refused
+     - ``wide-banned``, ``wide-banned-bad``
+   * - scan
+     - every chain traced to its ports and one clock, spare flops apart; shift through every chain;
+       a flop cut out of its chain refused
+     - ``wide-scan-trace``, ``wide-scan-unchained-bad``, ``wide-scan-sim``
+   * - four-state
+     - the workload and both resets on the final netlist with revision C's testbench
+     - ``wide-four-state``
+   * - SLVT share
+     - at most 35% of the cells of the final layout
+     - ``wide-slvt``
+   * - clock-path slew
+     - every pin of both trees at most 60 ps, SS, TT and FF, both modes, raised rules
+     - ``wide-clock-slew``
+   * - spare cells
+     - count, kinds, ties and largest distance, at most 20 um; the four disturbed copies refused
+     - ``wide-spare-report``, ``wide-spare-report-bad``
+   * - equivalence
+     - the final netlist against revision C's RTL; a copy with an inverted output refused
+     - ``wide-equivalence``, ``wide-equivalence-bad``
+
+``make views`` writes its hand-off to ``build/views/wide``.
