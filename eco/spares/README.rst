@@ -88,6 +88,10 @@ Script          Database                  Work
                                           database, DEF and netlist
 =============== ========================= ====================================================
 
+The cluster kinds, their ties and the reports are in ``cells.tcl``, and the planning, packing and
+legalization in ``plan.tcl``; ``place.tcl`` sources both, and so does the wide derivative's flow
+(``flow/spares.tcl``), which places its clusters the same way as its clock tree stage starts.
+
 The GDS is merged as ``revb_final.gds`` is. The stage is redone when the content of run 36's DEF
 changes, not its date: ``build/spares/start_def.sha256`` is rewritten only when the hash differs.
 
