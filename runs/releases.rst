@@ -3,7 +3,36 @@ Releases
 
 Each release names the commit that was released, the clean rebuild that showed the databases come
 from the committed files alone, the sign-off runs and the CI run. The excerpts of the release runs are
-in ``runs/release_1.0.txt`` to ``runs/release_1.4.txt``.
+in ``runs/release_1.0.txt`` to ``runs/release_1.5.txt``.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 4054747. It adds the wide derivative (run 43), revision C laid out anew in a
+2:1 outline with its spare cells placed in the flow, with its sign-off, own checks and hand-off; stages
+redone by the content of their inputs; and ``make signoff`` running its parts side by side, each
+released build at the thread count of its record and its DEF held to ``runs/released_defs.sha256``.
+The five released databases stay as they were.
+
+``make signoff`` in a clean clone of 4054747, with an empty build folder, ran uninterrupted in 95.9
+minutes and exited 0, with all 30 parts passing: the six builds, the five released DEFs bit for bit
+against their records and the record check's failing inputs, the six sign-off runs (at most two at a
+time, at -j 4), and every own-check group (``own-checks``, ``eco-checks``, ``grade-checks``,
+``wide-checks``, the hand-offs, ``revision-b-checks`` and ``revision-c-checks``). SIGNOFF PASS for the
+frozen configuration (28 checks), the ECO (29), the 900 MHz grade (28), revision B's tape-out database
+(29), revision C (29) and the wide derivative (28), ``record`` included in each; the clone stood alone,
+so no lock was compared. The wide derivative's DEF came out bit for bit as run 43's. Sampled every 30 s
+from its 31st minute to its end, the machine's available memory never fell below 18.2 GB; before
+that, a third sign-off run beside it (the wide derivative's release run) took it down to 5 GB. Part lines are in ``runs/release_1.5.txt``.
+
+``signoff run --release`` in the project's own checkout, where the lock is compared, gave SIGNOFF
+PASS for revision C (30 checks, with the stale_entries test, at a8b9a79 with the layout of release
+1.4) and the wide derivative (29 checks, at 4054747); excerpt in ``runs/release_1.5.txt``. CI
+(``.ci/run``, which now calls ``make ci`` with its three lanes) passed in a fresh clone of 89f7541
+with an empty HOME: 10 passed, 0 failed, in 13.2 minutes (the new step ``ci-wide`` validates the
+derivative's configuration and runs its placement, floorplan check and early sign-off). A first run
+in this session was spoiled by the processes of a stopped earlier run writing into the same clone,
+and is not counted.
 
 Release 1.4
 -----------
