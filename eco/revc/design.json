@@ -63,7 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=miss_merge",
+      "+test=miss_merge +then=reset_ports",
       "+test=upgrade +then=park48",
       "+test=completion +then=stale_entries",
       "+test=full +then=toggle48",
