@@ -55,7 +55,7 @@ reason = "scan flops are swapped in after the floorplan and the eight chains are
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "asynchronous resets, each through its own two-flop reset synchronizer"
+reason = "asynchronous resets, each through its own two-flop reset synchronizer, whose clk output resets the slices' ready flops one edge before the rest of the domain"
 
 # apb handshake between apb_pclk and clk
 [[crossing]]
