@@ -30,8 +30,7 @@ SIGNOFF_REVC_CONFIG := signoff/boaster_atc_revc.toml
 SIGNOFF_CORES ?= 8
 
 # Thread counts of the released databases: the flow and synthesis of runs 31 and 33 and of every
-# revision's netlist at 8, the kit-update ECO (run 32) at 4, revision B (run 36), its spares (run 37)
-# and revision C (run 41) at 8, and the wide derivative at 8. Placement and routing repeat exactly only
+# revision's netlist at 8, the kit-update ECO (run 32) at 4, and the wide derivative at 8. Placement and routing repeat exactly only
 # at the count of their record, and revision C's patch names run 37's nets and instances, so neither
 # the command line nor the environment can change these.
 override RELEASED_NUM_CORES := 8
@@ -46,7 +45,7 @@ override WIDE_THREADS := 8
 # A build goal given on the command line stops before anything is built when NUM_CORES differs, and the
 # signoff target hands its builds RELEASED_NUM_CORES on their own command lines.
 released_goals := all layout floorplan ci ci-place place cts route final synth grade-layout grade-flow-% ci-grade \
-  revb-synth revb-eco revc-synth revc-eco wide-layout wide-flow-% ci-wide
+  revc-synth wide-layout wide-flow-% ci-wide
 ifeq ($(MAKELEVEL),0)
 ifneq ($(filter $(released_goals),$(or $(MAKECMDGOALS),all)),)
 ifneq ($(NUM_CORES),$(RELEASED_NUM_CORES))
@@ -55,8 +54,19 @@ endif
 endif
 endif
 
-.PHONY: all lint bench ci ci-lane-flow ci-lane-function ci-lane-wide ci-function ci-early ci-eco ci-revb ci-revc signoff revision-b-checks revision-c-checks \
-  own-checks slvt-final eco-checks
+# Revision B's ECO, its spare cells and revision C's metal-only ECO (runs 36, 37 and 41) implement
+# revision C's RTL without the early reset, which the wide derivative's layout does not need.
+# Their scripts stay in eco/ outside the build and run at commit 4054747.
+retired_goals := revb-synth revb-synth-patched revb-eco revb-checks revb-compare-bad revb-synth-equivalence \
+  revb-final-equivalence revision-b-checks spares spares-start revc-compare revc-compare-bad revc-patch \
+  revc-patch-equivalence revc-route revc-route-held revc-route-held-bad revc-route-trial revc-eco revc-checks \
+  views-revb views-revc
+ifneq ($(filter $(retired_goals),$(MAKECMDGOALS)),)
+$(error $(filter $(retired_goals),$(MAKECMDGOALS)) built runs 36, 37 and 41 from revision C's RTL without the early reset; check out commit 4054747 to run them)
+endif
+
+.PHONY: all lint bench ci ci-lane-flow ci-lane-function ci-lane-wide ci-function ci-early ci-eco ci-revc signoff \
+  revision-c-checks own-checks slvt-final eco-checks
 
 all: layout
 
@@ -69,13 +79,14 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 # What every landing must pass, in three lanes side by side that share no build folder: the 850 MHz
-# flow and what reads its placement, the function checks with the benches of revisions B and C, and
-# the wide derivative. The inputs that several lanes read are made first. Each sign-off run takes
-# fewer threads than alone, which changes only its run time. Each step runs serially, since the
+# flow and what reads its placement, the function checks with revision C's bench and its reset test
+# refusing the RTL without the early reset, and the wide derivative. The inputs that several lanes
+# read are made first. Each sign-off run takes fewer threads than alone, which changes only its run
+# time. Each step runs serially, since the
 # layout flow's own make is not safe under -j.
 CI_OUT ?= build/ci
 ci_lane_flow := ci-place equivalence ci-early ci-eco check-floorplan-bad ci-grade
-ci_lane_function := ci-function ci-revb ci-revc
+ci_lane_function := ci-function ci-revc revc-reset-unmended-bad
 ci_lane_wide := ci-wide
 ci_steps := $(ci_lane_flow) $(ci_lane_function) $(ci_lane_wide)
 
@@ -112,18 +123,13 @@ ci-eco: kit-update
 	signoff run $(SIGNOFF_ECO_CONFIG) --early $(flow_results)/3_3_place_gp.def -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_eco
 
-# revision B's configuration, and its bench with the directed tests at the 48-bit boundary
-ci-revb: revb-source
-	signoff validate $(SIGNOFF_REVB_CONFIG)
-	signoff run $(SIGNOFF_REVB_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_revb
-
-# revision C's configuration, and its bench with the walk tests under traffic
+# revision C's bench, with the directed tests of revision B, the walk tests under traffic and the reset
+# test, in the configuration of the database that carries its RTL
 ci-revc: revc-source
-	signoff validate $(SIGNOFF_REVC_CONFIG)
-	signoff run $(SIGNOFF_REVC_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_revc
+	signoff run $(WIDE_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_revc
 
-# The whole sign-off of the six databases from a clean checkout: frozen, ECO, 900 MHz grade, revision
-# B's tape-out database (run 37), revision C and the wide derivative. A make of its own runs the parts
+# The whole sign-off of the four databases from a clean checkout: frozen, ECO, 900 MHz grade and the
+# wide derivative, which carries revision C's RTL. A make of its own runs the parts
 # side by side, each once the parts it reads have passed. A failed part holds back only the parts that
 # read it, and a line per part closes the run. A recipe line that calls make does nothing else, because
 # make -n runs such lines.
@@ -150,15 +156,14 @@ signoff:
 	test $$failed -eq 0
 
 # parts
-build_parts := inputs place layout eco grade-layout revb-synth revb-eco spares revc-synth revc-eco wide-layout
-signoff_databases := frozen eco 900mhz revb revc wide
+build_parts := inputs place layout eco grade-layout revc-synth wide-layout
+signoff_databases := frozen eco 900mhz wide
 check_parts := $(released_databases:%=released-def-%) released-defs-check-bad own-checks eco-checks grade-checks \
-  wide-checks views revision-b-checks revision-c-checks
+  wide-checks views revision-c-checks
 signoff_parts := $(build_parts) $(signoff_databases:%=signoff-%) $(check_parts)
-signoff_goals := $(addprefix part-,$(filter-out views revision-b-checks revision-c-checks,$(signoff_parts))) \
-  part-views-lane
+signoff_goals := $(addprefix part-,$(signoff_parts))
 
-.PHONY: $(addprefix part-,$(signoff_parts)) part-views-lane
+.PHONY: $(addprefix part-,$(signoff_parts))
 
 # builds, at the thread counts of their records
 part_goals_inputs = kit-update $(GRADE_PLATFORM)/setRC.tcl revb-source revc-source
@@ -172,10 +177,7 @@ $(build_parts:%=part-%): part-%:
 part-layout: part-place
 part-eco: part-layout part-inputs
 part-grade-layout: part-place part-inputs
-part-revb-synth part-revc-synth: part-inputs
-part-revb-eco: part-eco part-revb-synth
-part-spares: part-revb-eco
-part-revc-eco: part-spares part-revc-synth
+part-revc-synth: part-inputs
 part-wide-layout: part-revc-synth
 
 # Sign-off runs. A whole run takes up to 30 GB at -j 8, so no more than SIGNOFF_SLOTS run at once, at
@@ -184,8 +186,6 @@ part-wide-layout: part-revc-synth
 signoff_config_frozen = $(SIGNOFF_CONFIG)
 signoff_config_eco = $(SIGNOFF_ECO_CONFIG)
 signoff_config_900mhz = $(GRADE_SIGNOFF_CONFIG)
-signoff_config_revb = $(SIGNOFF_REVB_CONFIG)
-signoff_config_revc = $(SIGNOFF_REVC_CONFIG)
 signoff_config_wide = $(WIDE_SIGNOFF_CONFIG)
 
 $(signoff_databases:%=part-signoff-%): part-signoff-%:
@@ -196,8 +196,6 @@ $(signoff_databases:%=part-signoff-%): part-signoff-%:
 part-signoff-frozen: part-layout
 part-signoff-eco: part-eco
 part-signoff-900mhz: part-grade-layout
-part-signoff-revb: part-spares
-part-signoff-revc: part-revc-eco
 part-signoff-wide: part-wide-layout
 
 # each released DEF against its record, and the own checks of each database
@@ -209,37 +207,20 @@ $(check_parts:%=part-%): part-%:
 part-released-def-frozen part-released-defs-check-bad part-own-checks: part-layout
 part-released-def-eco part-eco-checks: part-eco
 part-released-def-900mhz: part-grade-layout
-part-released-def-revb: part-spares
-part-released-def-revc: part-revc-eco
 part-own-checks: part-inputs
 part-grade-checks: part-grade-layout part-eco
 part-wide-checks: part-wide-layout
+part-views: part-layout part-eco part-grade-layout part-wide-layout
+part-revision-c-checks: part-inputs
 
-# The hand-offs and revision B's and C's checks write and read one another's views in build/views, so
-# they run one after another, each whatever became of the one before.
-part-views-lane: part-layout part-eco part-grade-layout part-spares part-revc-eco part-wide-layout
-	-$(MAKE) --no-print-directory -j1 -S part-views
-	-$(MAKE) --no-print-directory -j1 -S part-revision-b-checks
-	-$(MAKE) --no-print-directory -j1 -S part-revision-c-checks
-
-# revision B's own checks on its layout, the register comparison's failing inputs, the proofs of its
-# reference and final netlists against its RTL, and its copy of the pipeline model
-revision-b-checks:
-	status=0; \
-	for target in revb-checks revb-compare-bad revb-synth-equivalence revb-final-equivalence model-revb \
-	  model-revb-bad; do \
-	  $(MAKE) --no-print-directory $$target || { echo "revision B check $$target failed"; status=1; }; \
-	done; \
-	exit $$status
-
-# revision C's own checks on its layout, the comparison's failing input, the proof of the patched
-# netlist before routing, the pipeline model's copy and its failing copies, the random test for seeds 2
-# to 100 (outside the sign-off's bench entries), the walk tests and random seeds required to fail on
-# revision B, and the held-wiring check's failing input
+# revision C's function checks: the copies of the pipeline model for revisions B and C and their
+# failing copies, the random test for seeds 2 to 100 (outside the sign-off's bench entries), the walk
+# tests and random seeds required to fail on revision B, the stale mutant, and the reset test required
+# to fail on the RTL without the early reset
 revision-c-checks:
 	status=0; \
-	for target in revc-checks revc-compare-bad revc-patch-equivalence model-revc model-revc-bad revc-random \
-	  revc-bench-on-revb-bad revc-random-on-revb-bad revc-stale-mutant-bad revc-route-held-bad; do \
+	for target in model-revb model-revb-bad model-revc model-revc-bad revc-random revc-bench-on-revb-bad \
+	  revc-random-on-revb-bad revc-stale-mutant-bad revc-reset-unmended-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "revision C check $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -80,15 +80,14 @@ endef
 
 .PHONY: views views-frozen views-eco views-900mhz views-revb views-revc views-wide views-check-bad
 
-# The six hand-offs. The eco keeps the outline and pins, the 900 MHz grade keeps them from the 850 MHz
-# layout, revision B from the eco and revision C from revision B, so the abstracts may differ in
-# obstructions only. The comparison must then refuse an abstract with one pin moved. The wide
-# derivative has an outline and pins of its own, which its floorplan check holds.
-views: views-frozen views-eco views-900mhz views-revb views-revc views-wide
+# The four hand-offs. The eco keeps the outline and pins and the 900 MHz grade keeps them from the
+# 850 MHz layout, so the abstracts may differ in obstructions only. The comparison must then refuse an
+# abstract with one pin moved. The wide derivative has an outline and pins of its own, which its
+# floorplan check holds. Revisions B and C (runs 37 and 41) have views-revb and views-revc, which run
+# at commit 4054747.
+views: views-frozen views-eco views-900mhz views-wide
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/eco/boaster_atc.lef
 	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/frozen/boaster_atc.lef $(VIEWS_OUT)/900mhz/boaster_atc.lef
-	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/eco/boaster_atc.lef $(VIEWS_OUT)/revb/boaster_atc.lef
-	tclsh scripts/compare_abstracts.tcl $(VIEWS_OUT)/revb/boaster_atc.lef $(VIEWS_OUT)/revc/boaster_atc.lef
 	$(MAKE) --no-print-directory views-check-bad
 
 views-frozen: $(VIEWS_FROZEN_GDS) $(VIEWS_FROZEN_DEF) flow/views.tcl

@@ -1,14 +1,13 @@
 RELEASED_DEFS_RECORD ?= runs/released_defs.sha256
 RELEASED_DEFS_BAD ?= build/released_defs_bad
 
-# final DEF of the frozen layout (run 31), the kit-update ECO (run 32), the 900 MHz grade (run 33),
-# revision B's tape-out database (run 37) and revision C (run 41), by the paths the record names
-released_databases := frozen eco 900mhz revb revc
+# final DEF of the frozen layout (run 31), the kit-update ECO (run 32) and the 900 MHz grade (run 33),
+# by the paths the record names. The record also holds revision B's tape-out database (run 37) and
+# revision C's metal-only ECO (run 41), which build at commit 4054747.
+released_databases := frozen eco 900mhz
 released_def_frozen = $(patsubst $(CURDIR)/%,%,$(flow_results)/6_final.def)
 released_def_eco = $(ECO_RESULTS)/eco_final.def
 released_def_900mhz = $(patsubst $(CURDIR)/%,%,$(grade_results)/6_final.def)
-released_def_revb = $(SPARES_RESULTS)/revb_spares.def
-released_def_revc = $(REVC_RESULTS)/revc_final.def
 released_defs = $(foreach database,$(released_databases),$(released_def_$(database)))
 
 .PHONY: released-defs-record released-defs-check released-defs-check-bad $(released_databases:%=released-def-%)

@@ -100,8 +100,8 @@ revc-stale-mutant-bad: $(REVC_STALE_COPY)/obj/bench
 	    echo "stale_entries passed on the copy with entry 20's stale bit stuck at 0"; exit 1; fi
 	grep -m 2 'BENCH ERROR.*Translation Request' $(REVC_STALE_COPY)/stale_entries.log
 
-# The reset test must fail on revision C's RTL without the reset mend, the copy that the mend's patch
-# undoes, on each of the checks that the mend answers.
+# The reset test must fail on revision C's RTL without the early reset, a copy with its patch undone,
+# on each of the checks that the early reset answers.
 REVC_UNMENDED := $(REVC_BENCH_OUT)/unmended
 REVC_RESET_CHECKS ?= fell.without.a.transfer.on.edge.E+3 changed.on.edge.E+3
 
@@ -115,10 +115,10 @@ $(REVC_UNMENDED)/obj/bench: $(REVC_SOURCE)/rtl.applied $(REVC_SOURCE)/bench.appl
 revc-reset-unmended-bad: $(REVC_UNMENDED)/obj/bench
 	$(call revc_run,$<,+test=reset_ports,$(REVC_UNMENDED)/reset_ports.log); \
 	  if $(call revc_passed,$(REVC_UNMENDED)/reset_ports.log); then \
-	    echo "reset_ports passed on the RTL without the reset mend"; exit 1; fi
+	    echo "reset_ports passed on the RTL without the early reset"; exit 1; fi
 	status=0; \
 	for check in $(REVC_RESET_CHECKS); do \
 	  grep -m 1 "BENCH ERROR.*$$check" $(REVC_UNMENDED)/reset_ports.log \
-	    || { echo "reset_ports on the RTL without the mend: no error '$$check'"; status=1; }; \
+	    || { echo "reset_ports on the RTL without the early reset: no error '$$check'"; status=1; }; \
 	done; \
 	test $$status -eq 0
