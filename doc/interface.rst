@@ -11,11 +11,17 @@ duties of the chip around the block in *Boaster-ATC Integration Notes*.
 
 Three revisions of the block are in use. Revision B adds the 48-bit address check (CTRL[5]) and
 reads a new ID. Revision C keeps all of revision B and bounds the wait of completions and engine
-ports while an invalidation walks the cache; it reads its own ID. Everything else at the ports is
-the same in all three, and the few places where they differ are marked below: the ID, CTRL, cause 1,
-the section Invalidations under traffic and four cases where requests meet. The frozen layout, its
-kit-update ECO and the 900 MHz grade are revision A, the revision B database is an ECO of the
-kit-update ECO, and revision C is a metal-only ECO of revision B's database with spare cells.
+ports while an invalidation walks the cache; it reads its own ID. Revision C's RTL also starts a
+``clk`` reset with an early reset of the stream slices' ready flops, so that no port takes or loads
+a word on the edge on which the reset acts. Everything else at the ports is the same in all three,
+and the few places where they differ are marked below: the ID, CTRL, cause 1, the start of a ``clk``
+reset, the section Invalidations under traffic and four cases where requests meet. The frozen
+layout, its kit-update ECO and the 900 MHz grade are revision A, the revision B database is an ECO
+of the kit-update ECO, and revision C is a metal-only ECO of revision B's database with spare cells.
+The wide derivative's database laid out from revision C's RTL (run 44) carries the early reset.
+Revisions A and B, revision C's metal-only ECO database (run 41) and the wide derivative's earlier
+database (run 43) do not. Revision C reads the same ID with and without it, and software sees no
+difference.
 
 
 Ports
@@ -289,8 +295,9 @@ A request that waited for a completion is judged against that completion in this
 status (causes 4 to 6), then U (cause 3), then the Priv bit (cause 2), then the permissions. A
 request that the completion does not cover is not faulted if it needs W or X and that bit was not
 in the Translation Request. The block then sends a new Translation Request for the page, with the
-same tag and the union of the permissions sent before and those now needed, and the request waits
-for its completion. Any other request that the completion does not cover faults with cause 2.
+same tag and the union of the permissions sent before, those of the requests that joined since, and
+those now needed, and the request waits for its completion. Any other request that the completion
+does not cover faults with cause 2.
 
 
 Endpoint records
@@ -539,13 +546,14 @@ keeps the cache busy for one more cycle.
 
 The lower figure of each length is for a walk in which no clear writes a way, the upper one for a
 walk in which every clear does. Each completion that enters during the walk adds its write and the
-replay of its waiting requests, and holds the engine ports meanwhile. The Invalidate Completion is
-valid on ``ep_icpl_`` 7 cycles after the last set read when no translated word is in flight
-(*Boaster-ATC Specification*, section Revision C). It also waits for every translated word pushed
-until then to transfer, which under steady hit traffic with ``xlt_ready`` high adds 2 cycles, and
-for stale entries to be freed. Under traffic on all four ports it can therefore come up to 256 cycles later than
-in revision B. A translated word that leaves during the walk can still carry a translation of the
-range that its lookup read before the set's clear, as in revision B, and it leaves before the
+replay of its waiting requests, and holds the engine ports meanwhile. With no engine request and no
+completion, ``ep_icpl_valid`` is first high on the ``clk`` edge W + 10 after the edge that takes the
+Invalidate Request on ``ep_inv_``, W being the walk length above (1 for one set), and 2 edges later
+under steady hit traffic. The Invalidate Completion also waits for every translated word pushed up
+to the end of the walk to transfer, and for stale entries to be freed (*Boaster-ATC Specification*,
+section Revision C). Under traffic on all four ports it can therefore come up to 256 cycles later
+than in revision B. A translated word that leaves during the walk can still carry a translation of
+the range that its lookup read before the set's clear, as in revision B, and it leaves before the
 Invalidate Completion.
 
 
@@ -592,12 +600,12 @@ The outcome of each case below is fixed, unless it says that the order is free.
        misses and requests the page again.
    * - An invalidation against a completion not yet received (invalidation first)
      - The entry is marked stale. Its completion is taken as usual but not written into the cache.
-       Its requests, and any that join before it is freed, leave with the completion's result
+       Its requests, and any that join before it is freed, are decided by the completion's result
        before the Invalidate Completion, which therefore waits for that Translation Completion.
    * - An invalidation against a completion already taken (completion first)
      - The entry is marked stale, and its fill does not write the cache if it has not yet done
-       so. A fill that was written is removed by the invalidation's clear. The requests leave with
-       the completion's result before the Invalidate Completion.
+       so. A fill that was written is removed by the invalidation's clear. The requests are decided
+       by the completion's result before the Invalidate Completion.
    * - A page requested again after its stale entry was freed, while the invalidation still runs
      - A new entry is allocated and a new Translation Request is sent. Its fill and the
        invalidation's clear of the set can come in either order, so the new translation may or
@@ -657,7 +665,9 @@ Resets at the ports
 -------------------
 
 The minimum lengths of the resets, and their effect inside the block, are given in
-*Boaster-ATC Specification*, section Resets. At the ports a ``clk`` reset has these outcomes:
+*Boaster-ATC Specification*, section Resets. With ``rst_n`` falling between the ``clk`` edges E and
+E + 1, the reset acts on edge E + 4, or on E + 5 when the synchronizer loses the first edge. At the
+ports a ``clk`` reset has these outcomes:
 
 .. list-table::
    :header-rows: 1
@@ -666,10 +676,17 @@ The minimum lengths of the resets, and their effect inside the block, are given 
    * - Port
      - Outcome of a ``clk`` reset
    * - ``eng<n>_req_``, ``ep_tcpl_``, ``ep_inv_``
-     - Ready is low from the reset until the tag walk ends, 259 ``clk`` cycles after ``rst_n``
-       rises. A transfer offered in the first cycle in which ready is high again is taken as usual.
+     - Ready can stay high on the three ``clk`` edges after ``rst_n`` falls (four when the
+       synchronizer loses the first), and a word taken on them is dropped with the reset. From the
+       edge on which the reset acts until the tag walk ends, ready is low. The walk ends 259 ``clk``
+       cycles after ``rst_n`` rises, and a transfer offered in the first cycle in which ready is high
+       again is taken as usual.
    * - ``eng<n>_flt_``, ``xlt_``, ``ep_treq_``, ``ep_icpl_``
-     - Valid falls without a transfer, and the word is lost.
+     - Valid falls on the edge on which the reset acts, and a word not taken on that edge is lost.
+       The data holds its last word on that edge and while valid stays low.
+   * - every stream port, in a database without the early reset
+     - The reset acts one edge earlier, on E + 3 (E + 4). An input ready can still be high on that
+       edge, and an output slice can load a new word on it while its valid falls.
    * - accepted engine requests
      - Dropped without a translated or fault word.
    * - outstanding Translation Requests
@@ -712,6 +729,8 @@ wait states, so PSEL alone marks an access.
      - 6 each
    * - while the APB slave sees the ``clk`` reset state
      - 2, with PSLVERR and no wait state
+   * - first access after ``apb_presetn``
+     - ends no earlier than the seventh ``apb_pclk`` edge after ``apb_presetn`` rises
 
 PREADY is low while the slave is idle. PRDATA and PSLVERR are zero except in the cycle in which
 PREADY is high, and a write returns PRDATA 0. An unaligned address, or one that is not in the map,
@@ -795,9 +814,10 @@ the ports in this form:
 - any other request may be judged by either value, and a request that is cancelled and sent again
   inside the block is judged at its last pass.
 
-A CTRL write that ``apb_presetn`` cuts may or may not have taken effect (section Resets at the ports),
-so until the next CTRL write completes a request may be judged by either value. A ``clk`` reset
-clears CTRL[5] with the other registers.
+The cache enable, CTRL[4], holds at the ports in the same form. A CTRL write that ``apb_presetn``
+cuts may or may not have taken effect (section Resets at the ports), so until the next CTRL write
+completes a request may be judged by either value. A ``clk`` reset clears CTRL[5] with the other
+registers.
 
 Replays of parked requests, Translation Completions and invalidations never read CTRL[5], and a
 CTRL write changes no cache word or tracker entry. The check comes before the cache, so with CTRL[5]
@@ -863,9 +883,10 @@ set a request to a cached page above 48 bits (canonical in 57 bits but not in 48
    * - [31]
      - Valid
 
-Each log keeps the first event since its last clear, and a later event sets bit 30 alone. A write
-to FAULT_INFO also clears FAULT_TAG. An event in the cycle of its clear is kept, so the log then
-holds that event with bit 30 at 0, and a counter reads 1.
+Each log keeps the first event since its last clear, and a later event sets bit 30 alone. An event
+is logged where the block decides it, as it is counted, so FAULT_INFO holds the first fault whose
+word entered a fault buffer. A write to FAULT_INFO also clears FAULT_TAG. An event in the cycle of
+its clear is kept, so the log then holds that event with bit 30 at 0, and a counter reads 1.
 
 The counters are 32 bits wide and wrap. An event is counted where the block decides it, so a count
 can lead the transfers at the ports by the words still buffered behind them.
@@ -907,4 +928,5 @@ can lead the transfers at the ports by the words still buffered behind them.
        way, and replayed park words with a parity error, each time they pass the decision
    * - 0x044
      - CANCEL_COUNT
-     - Engine requests cancelled for want of an entry, park slots or fault buffer room
+     - Cancels for want of an entry, park slots or fault buffer room, one for each request that
+       finds none. The later requests of its port, cancelled together with it, are not counted.

@@ -231,7 +231,8 @@ Every request that misses or lacks a permission is parked, the allocating reques
 park word holds the request, its engine number, the slot of the next word and parity. Each live
 entry keeps one reserved empty slot as its tail. A park write stores the request in the reserved
 slot together with the number of a newly reserved slot, which becomes the tail, so no earlier word
-is rewritten. With n entries live, at most 256 - n requests can be parked.
+is rewritten. With n entries live, 256 - n requests can be parked. A slot freed at L3 is offered
+again a few cycles later, after the free map and the pool.
 
 Free slots are kept in a 256-bit map. The two slots offered to L3 are registered a cycle ahead and
 come from an eight-entry pool, which is refilled from the map two slots at a time: the lowest and the
@@ -260,8 +261,8 @@ request that can still park behind the entry has then passed L3 before the first
 the single-port park SRAM is read only while a list replays, and the drain is bounded.
 
 At L3 the fill writes the banks only when the entry is not stale and the status is success. It
-writes the way that already holds the page, else the lowest way that is invalid or has a tag parity
-error, else the way named by a free-running 2-bit counter.
+writes the way whose tag matches the page, whatever its data parity, else the lowest way that is
+invalid or has a tag parity error, else the way named by a free-running 2-bit counter.
 
 
 Invalidation
@@ -275,8 +276,10 @@ translation out of the cache and delays the Invalidate Completion.
 
 A stale entry never fills the cache. Its completion still passes L1 as a fill with the bank write
 suppressed, and the entry still merges requests for its page and replays its list with its result,
-so that the order of one page holds. All of those requests leave before the Invalidate Completion.
-Once the stale entry is freed, the next request to the page allocates a new entry.
+so that the order of one page holds. All of those requests are decided before the Invalidate
+Completion, and their translated words transfer before it. A fault word can still wait in its
+engine's fault buffer. Once the stale entry is freed, the next request to the page allocates a new
+entry.
 
 The invalidation then reads each set of the range through the pipeline and clears the matching
 ways at L3, together with any way that has a tag parity error. The sets run from
@@ -450,7 +453,15 @@ synchronously, because the ASAP7 scan flops have no asynchronous reset. The two 
 asserted together or alone, in any order. At power-up both must be asserted, because the
 acknowledge of the crossing has no reset and clears only once the APB request is low.
 
-The reset state of the ``clk`` domain is its synchronized reset or the tag walk that follows it.
+In revision C the output of the ``clk`` synchronizer is the early reset, ``rst_early``, on which the
+ready flops of the stream slices reset. The rest of the ``clk`` domain resets on ``rst``, the AND of
+``rst_early`` and a copy of it delayed by one ``clk`` flop, so ``rst`` starts one edge after
+``rst_early`` and ends on the same edge. Every input ready is therefore already low on the edge on
+which ``rst`` acts, and every stream slice holds its output word on that edge, because ``rst`` gates
+off its load. In the databases without this change (section Revision C) ``rst`` is the
+synchronizer's output itself.
+
+The reset state of the ``clk`` domain is ``rst`` or the tag walk that follows it.
 The engine and endpoint ports become ready 259 ``clk`` cycles after ``rst_n`` rises (two in the
 synchronizer, 256 of walk and one to load the ready registers). The APB side sees the end of the
 reset state about two ``clk`` and two ``apb_pclk`` cycles later, so an APB access just after the
@@ -497,13 +508,14 @@ Minimum lengths
      - 4 rising edges of ``apb_pclk``
      - ``apb_pclk``
 
-Four edges with the reset low give at least three edges of internal reset, since the first can be
-lost in the synchronizer. One edge of internal reset is enough, because all state of the domain
-resets in that edge, and the pipeline, slices and buffers need no cycles to drain. The tag walk is
-started by the internal reset and counts its 256 cycles on its own, so it does not depend on the
-length of ``rst_n``, and a new ``rst_n`` during the walk starts it again. The reset state lasts
-more than 256 ``clk`` cycles (301 ns, or 30 ``apb_pclk`` cycles), so the APB side sees it through
-its synchronizer in every case.
+With k edges of ``rst_n`` low, ``rst`` acts on k - 1 edges, or on k - 2 when the synchronizer loses
+the first, so four edges give at least two. Where ``rst`` is the synchronizer's output, it acts on
+one edge more. One edge of internal reset is enough, because all state of the domain resets in that
+edge, and the pipeline, slices and buffers need no cycles to drain. The tag walk is started by the
+internal reset and counts its 256 cycles on its own, so it does not depend on the length of
+``rst_n``, and a new ``rst_n`` during the walk starts it again. The reset state lasts more than 256
+``clk`` cycles (301 ns, or 30 ``apb_pclk`` cycles), so the APB side sees it through its synchronizer
+in every case.
 
 The handshake needs no particular length of either reset. After an ``apb_presetn`` the abandoned
 handshake settles within four ``clk`` periods and two crossing delays (about 7.1 ns), less than
@@ -615,8 +627,9 @@ buffers, wire and the slice flop's own setup or clock-to-output. No logic is all
 The inside share is the period less the outside delay and the setup uncertainty, and the last
 column divides it by the late derate of 1.05. The minimum outside delay is 0 ps on every port, so
 an input must reach its first flop later than that flop's hold time plus 10 ps. In func the resets
-and the scan ports carry no clocked data. Their paths are bounded to one ``clk`` period (1.176 ns)
-and have no hold check, and the shift mode times the scan ports at half the 10 ns period.
+and the scan ports carry no clocked data, and their paths are bounded to one ``clk`` period
+(1.176 ns). The resets and ``scan_en`` have no hold check. Hold into and out of each scan chain
+stays checked, and the shift mode times the scan ports at half the 10 ns period.
 
 Inside the ``clk`` domain a register-to-register path has 1,141 ps after the setup uncertainty,
 or about 1,087 ps of nominal delay after the derate, including the flops' own clock-to-output
@@ -1203,7 +1216,7 @@ the check is off after reset. The ports and registers of both revisions are give
 *Boaster-ATC Interface*.
 
 The check stays where it is, on the engine request's way from L2 into L3, and reads CTRL[5] as it
-stands in that cycle. The register bank performs a CTRL write 17 to 26 ``clk`` cycles before the APB
+stands in that cycle. The register bank performs a CTRL write 31 to 32 ``clk`` cycles before the APB
 access completes, through the crossing described under Clocks, and no port shows that cycle. The
 interface therefore states the rule at the ports: a request accepted after the write's PREADY is
 judged by the new value, one whose word leaves before the write's PSEL by the old value, and any
@@ -1348,9 +1361,32 @@ a way at L3 grants no bank read at all. The engine ports and the fill queue get 
 walk, 256 to 510 cycles for a full range. Between two Invalidate Requests they get only the few
 cycles of the completion rule, so a host that sends full-range invalidations back to back holds the
 engines at a small fraction of their rate, and a port that waits for tracker space waits for fills
-that cannot run. The frozen bench's random test shows it for seeds 50, 89, 90 and 94 of 2 to 100. Revision C
-(release 1.4) bounds the wait and reads ID 0x4154_4303; everything else of revision B stays, and no
-register bit selects the rule.
+that cannot run. The frozen bench's random test shows it for seeds 50, 89, 90 and 94 of 2 to 100.
+Revision C (release 1.4) bounds the wait and reads ID 0x4154_4303, and no register bit selects the
+rule. Its RTL also resets the ready flops of the stream slices one ``clk`` edge ahead of the rest of
+the domain, on the early reset (section Resets), so that no port takes or loads a word on the edge
+on which the logic behind it resets. Everything else of revision B stays.
+
+The wide derivative's database laid out from this RTL (run 44) carries the early reset. Revisions A
+and B, revision C's metal-only ECO database (run 41) and the wide derivative's earlier database
+(run 43) do not. In them ``rst`` acts one edge earlier, an input ready can still be high on that
+edge, and an output slice can load a new word on it while its valid falls (*Boaster-ATC Interface*,
+section Resets at the ports). Revision C reads the same ID with and without the early reset, and
+software sees no difference. The stages that built runs 36, 37 and 41 (sections ECO, Spare cells and
+Metal-only ECO below) implement revision C's RTL without the early reset, so they stay in ``eco/``
+outside the build and CI, and run at commit 4054747.
+
+Revision C's testbench adds the run ``+test=reset_ports``. It lets ``rst_n`` fall 32 times, at each
+odd sixteenth of the ``clk`` period, while every input offers a word, with the outputs held full
+behind ready low, taken from the first edge, taken at random, or in random traffic, and with
+``rst_n`` low for 4 edges in most resets and up to 40 in the others. It checks at every edge that
+no output valid falls without a transfer on E + 1 to E + 3, that every output valid is low and every
+input ready is low from E + 4 until the walk ends, that no output's data changes on an edge after
+which its valid is low, that no word taken on E + 1 or later leaves the block, that no Invalidate
+Completion is sent for an invalidation taken in the reset, and that the ports are ready again 259
+cycles after ``rst_n`` rises. After each walk it runs traffic against the reference model. On
+revision C's RTL without the early reset the run fails on an output valid that falls on E + 3 and on
+output data that change on that edge (``make revc-reset-unmended-bad``).
 
 Arbitration
 -----------
@@ -1465,8 +1501,8 @@ stages save a database in ``build/revc/db`` and a report in ``build/revc/reports
    * - Stage
      - Work
    * - synthesis
-     - revision C's RTL (revision B's patches, then ``eco/revc/rtl.patch``) on the kit update, as
-       revision B's
+     - revision C's RTL without the early reset (revision B's patches, then ``eco/revc/rtl.patch``)
+       on the kit update, as revision B's
    * - compare
      - revision B's and revision C's synthesized netlists, registers paired by name, at every
        register input and macro input, each point that differs held in both until the rest is
@@ -1475,7 +1511,7 @@ stages save a database in ``build/revc/db`` and a report in ``build/revc/reports
    * - patch
      - the gates of ``eco/revc/patch_spec.tcl``, each on the free spare of its kind nearest to its
        anchor, at named nets of the start netlist; inputs taken off the tie nets; loads moved. The
-       equivalence checker then proves the patched netlist equal to revision C's RTL (``make
+       equivalence checker then proves the patched netlist equal to that RTL (``make
        revc-patch-equivalence``), before any wire changes
    * - route
      - only the changed nets, in a scratch design where every other net is special and holds its
