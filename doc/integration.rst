@@ -7,8 +7,8 @@ SRAM macros inside. The top sees the block's pins on its four edges, two clocks,
 scan ports and the M9 supply straps. Six databases are handed off: the frozen one built with the
 kit as installed and the ECO that follows the kit update, both at 850 MHz, the 900 MHz speed grade
 built on the kit update, revision B's tape-out database, revision C, and the wide derivative of
-revision C for a 2:1 slot. The first five have the same outline and pins; the wide derivative has
-its own (section Wide derivative).
+revision C for a 2:1 slot, whose database carries revision C's early reset. The first five have the
+same outline and pins; the wide derivative has its own (section Wide derivative).
 The ports and their behaviour are defined in *Boaster-ATC Interface*, and the design in
 *Boaster-ATC Specification*.
 
@@ -84,7 +84,9 @@ and in any order. The clock of each domain must run while its reset is asserted,
 flop resets synchronously. At power-up both resets must be asserted, because the acknowledge of
 the APB crossing has no reset and clears only once the APB request is low. The minimum lengths are
 given in *Boaster-ATC Specification*, section Resets. After ``rst_n`` the block clears its tag
-banks, and no engine or endpoint port is ready until 259 ``clk`` cycles after ``rst_n`` rises.
+banks, and no engine or endpoint port is ready until 259 ``clk`` cycles after ``rst_n`` rises. The
+edges after ``rst_n`` falls on which a port can still take a word, and which databases reset their
+ports one edge early, are given in *Boaster-ATC Interface*, section Resets at the ports.
 
 The ``clk`` pin drives a single buffer beside it, so the top sees a pin load of about 3 fF, and the
 tree's mean latency to the registers is about 277 ps at SS. Both SDCs limit every clock path to 60 ps
@@ -163,9 +165,12 @@ and are estimates.
 Databases
 =========
 
-Five databases are handed off. The frozen layout and the ECO have the same outline, pins, pin
-order, macros, taps and clock tree, and the same logic function, proved equal to the frozen
-synthesized netlist. The 900 MHz grade is the same RTL synthesized and laid out anew: it has the
+This checkout builds four of the six databases: the frozen layout, the ECO, the 900 MHz grade and
+the wide derivative (run 44). Revision B's tape-out database (run 37) and revision C (run 41) build
+at commit 4054747, as does the wide derivative's run 43 of release 1.5, which run 44 replaces. Run 44
+is the only database with revision C's early reset. The frozen layout and the ECO have the same
+outline, pins, pin order, macros, taps and clock tree, and the same logic function, proved equal to
+the frozen synthesized netlist. The 900 MHz grade is the same RTL synthesized and laid out anew: it has the
 outline, pins and macro placement of the other two, and its own netlist, tree and routing.
 Revision B is a functional ECO of the kit-update ECO, with its outline, pins, macros, taps and clock
 tree, the CTRL[5] flop added on the CTRL clock gate's leaf net; its tape-out database (run 37) adds
@@ -329,11 +334,12 @@ time-out allows for the longer walk. The figures that a host or an engine can re
 Wide derivative
 ===============
 
-The wide derivative (release 1.5) is revision C for a second accelerator whose slot is twice as wide
-as it is tall, at the top of its fabric, with every data port coming from below and the APB, clock
-and reset spine on the west side. Software sees revision C: the same registers, ID 0x4154_4303 and
-behaviour at every port, and the same port timing budgets. The block is synthesized and laid out anew
-(run 43), so its netlist, tree and routing are its own, and it carries 630 spare cells.
+The wide derivative is revision C for a second accelerator whose slot is twice as wide as it is
+tall, at the top of its fabric, with every data port coming from below and the APB, clock and reset
+spine on the west side. Software sees revision C: the same registers, ID 0x4154_4303 and behaviour at
+every port, and the same port timing budgets. The block is synthesized and laid out anew from
+revision C's RTL with the early reset (run 44, which replaces release 1.5's run 43 with the same
+outline and pins), so its netlist, tree and routing are its own, and it carries 630 spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -382,22 +388,25 @@ as the others, obstructs the block's area on M1 to M8 and leaves its M9 supply p
    :widths: 40 30 30
 
    * - Figure
-     - Wide derivative (run 43)
+     - Wide derivative (run 44)
      - Revision C (run 41)
+   * - start of a ``clk`` reset
+     - the early reset: no port takes a word on the edge on which the reset acts
+     - the reset acts on E + 3, on which an input ready can still be high
    * - setup slack at SS / hold slack at FF
-     - +74.0 ps / +6.53 ps (raised rules)
+     - +90.2 ps / +6.41 ps (raised rules)
      - +46.6 ps / +6.06 ps
    * - clock latency at SS, mean at the registers
-     - 273.8 ps
+     - 316.1 ps
      - 279.2 ps
    * - worst clock-path slew, any corner and mode
-     - 47.9 ps at SS
+     - 47.3 ps at SS
      - 56.2 ps at SS
    * - cells
-     - 59,442 placed, 630 of them spares
+     - 60,212 placed, 630 of them spares
      - 59,753, 600 spares, 24 of them used
    * - power on the workload, static IR drop
-     - 57.22 mW, 1.46% (estimates)
+     - 57.21 mW, 1.46% (estimates)
      - 57.23 mW, 2.57% (estimates)
 
 
@@ -405,9 +414,10 @@ Hand-off views
 ==============
 
 ``make views`` writes the frozen hand-off into ``build/views/frozen``, the ECO's into
-``build/views/eco``, the 900 MHz grade's into ``build/views/900mhz``, revision B's tape-out database's
-into ``build/views/revb``, revision C's into ``build/views/revc`` and the wide derivative's into
-``build/views/wide``. The six folders hold the same twelve files, and no built view is committed.
+``build/views/eco``, the 900 MHz grade's into ``build/views/900mhz`` and the wide derivative's into
+``build/views/wide``. Revision B's tape-out database's and revision C's hand-offs are written into
+``build/views/revb`` and ``build/views/revc`` by ``make views`` at commit 4054747. Every folder holds
+the same twelve files, and no built view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -491,8 +501,9 @@ on their typical-only views with a 10% derate and are estimates.
 Sign-off status
 ===============
 
-``make signoff`` builds the frozen database, the ECO, the 900 MHz grade, revision B's tape-out
-database, revision C and the wide derivative from a clean checkout, runs the sign-off on all six and
-the project's own checks on each layout, and fails if any of them fails. A database is signed off only when its configuration gives SIGNOFF PASS and every own check on
+``make signoff`` builds the frozen database, the ECO, the 900 MHz grade and the wide derivative from
+a clean checkout, runs the sign-off on all four, the project's own checks on each layout and
+revision C's function checks, and fails if any of them fails. At commit 4054747 it builds and signs
+off revision B's tape-out database and revision C as well. A database is signed off only when its configuration gives SIGNOFF PASS and every own check on
 its layout passes. The README
 states the current status and the release.

@@ -1557,14 +1557,15 @@ seeds 2 to 100, and the walk tests and seeds that must fail on revision B.
 Wide derivative
 ===============
 
-The wide derivative (release 1.5) is revision C laid out anew in a slot twice as wide as it is tall.
-Its function, ports, registers and ID (0x4154_4303) are revision C's, at a ``TRACKER_DEPTH`` of 48.
-Its netlist is revision C's RTL synthesized on the kit as updated, the netlist that the revision C
-comparison uses: 48,342 cells, of which 13,873 flops and 232 clock gates, and 14,693.6 um² with the
-macros. The 850 MHz flow builds the layout from that netlist with the raised layer RC and no cell of
-either reading of the ban, in build folders of its own, and ``flow/config_wide.mk`` lists what
-differs. The five released databases (the frozen layout, its kit-update ECO, the 900 MHz grade,
-revision B's tape-out database and revision C) stay as they are.
+The wide derivative is revision C laid out anew in a slot twice as wide as it is tall. Its function,
+ports, registers and ID (0x4154_4303) are revision C's, at a ``TRACKER_DEPTH`` of 48, with the early
+reset. Its netlist is revision C's RTL synthesized on the kit as updated: 48,577 cells, of which
+13,874 flops and 232 clock gates, and 14,701.5 um² with the macros. The 850 MHz flow builds the
+layout from that netlist with the raised layer RC and no cell of either reading of the ban, in build
+folders of its own, and ``flow/config_wide.mk`` lists what differs. The outline, regions, wire
+lengths and first placement below were derived for release 1.5 (run 43) from the netlist without the
+early reset (48,342 cells, 13,873 flops), 235 cells and one flop fewer. The databases of revisions A
+and B and revision C's metal-only ECO stay as they are.
 
 Outline
 -------
@@ -1815,9 +1816,9 @@ setup at SS that revision B's layout keeps (run 37).
 First placement
 ---------------
 
-The first placement (no spare cells yet) fills every region to between 48% and 57%, but for the APB
-region, the compare rows and the clock rows. It moved 12% of the tracker's area, 35% of the
-invalidation unit's and 27% of L3's west into the middle region, and 45% of the engines' north of
+The first placement of run 43 (no spare cells yet) fills every region to between 48% and 57%, but
+for the APB region, the compare rows and the clock rows. It moved 12% of the tracker's area, 35% of
+the invalidation unit's and 27% of L3's west into the middle region, and 45% of the engines' north of
 their region, so the tracker region came to 53.2% against 62.2% from the netlist. The 10 um density
 map peaks at 89% in the clock rows above way 2's pin channel (x 114 to 124 um), where the set
 registers and address selects stand beside the address pins. Elsewhere it reaches 65%, in the column
@@ -1826,7 +1827,8 @@ at a depth of 48. With ideal clocks at SS the worst setup path has +68.8 ps, fro
 ``u_tracker.fill_entry[0]`` to ``u_lookup.l2_park_parity``, the endpoint that is also worst in the
 frozen layout's placement (+78.6 ps). The paths into ``l3_frame`` keep +157.1 ps and those to the
 bank address pins +158.2 ps. The runs are in *Wide derivative* (runs/), section Floorplan and first
-placement.
+placement. Run 44, with the early reset, has +111.9 ps at placement with ideal clocks (*Early reset*
+in runs/).
 
 Spare cells
 -----------
@@ -1849,10 +1851,10 @@ the clock buffers take there.
      - 31 clusters on a 9 by 5 grid (26.8 by 23.3 um; the 14 points over the bank row dropped), 4 at
        the ends of the pin channels in the clock rows, and 7 for cells and row sites beyond 18 um
    * - count
-     - 630 cells in 42 clusters, 1.15% of the 54,661 logic cells at the tree stage and 1.07% of the
-       58,812 of the routed layout
+     - 630 cells in 42 clusters, 1.15% of the 54,975 logic cells at the tree stage and 1.06% of the
+       59,582 of the routed layout (run 44)
    * - reach
-     - every logic cell within 17.95 um of a cluster's centre; the spare report fails above 20 um
+     - every logic cell within 18.15 um of a cluster's centre; the spare report fails above 20 um
 
 The 80 spare flops of a tape-out database never meet scan: the spares come after the stitch, and
 the reorder after the tree leaves every ``spare_`` flop out and counts it (84 here), since a spare's

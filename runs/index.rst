@@ -7,8 +7,9 @@ count of gcell edges over their adjusted capacity, first pass and final; DRC is 
 the sign-off deck's. All runs use TRACKER_DEPTH 48 except run 1. Run 31 is the frozen layout of
 record and run 32 its ECO (runs 24 and 26 were those of release 1.0), run 33 is the 900 MHz
 grade, run 36 is revision B, a functional ECO of run 32, run 37 is revision B's tape-out database
-(run 36 with spare cells), run 41 is revision C, a metal-only ECO of run 37, and run 43 is the wide
-derivative, revision C laid out anew in a 2:1 outline. For an ECO run the overflow
+(run 36 with spare cells), run 41 is revision C, a metal-only ECO of run 37, run 43 is the wide
+derivative, revision C laid out anew in a 2:1 outline, and run 44 is the wide derivative with
+revision C's early reset, the only database that carries it. For an ECO run the overflow
 is what its incremental global route reads from the frozen database.
 
 .. list-table::
@@ -391,6 +392,15 @@ is what its incremental global route reads from the frozen database.
      - 0, 0
      - die 31,255 um2, cells 10,022 um2, 60.9%
      - *Wide derivative*
+   * - 44
+     - wide derivative with the early reset, whole sign-off
+     - +90.2 ps (raised rules)
+     - 0
+     - +6.41 ps (fast)
+     - 50 edges, free tracks left
+     - 0, 0
+     - die 31,255 um2, cells 9,995 um2, 60.8%
+     - *Early reset*
 
 Runs 2 and 3 were placement and tree trials whose figures were not kept. ``signoff.csv`` holds the
 figures of the recorded sign-off run, against which each later run is compared.

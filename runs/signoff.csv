@@ -76,16 +76,16 @@ boaster_atc_revc,timed_endpoints,72139
 boaster_atc_revc,wire_length_um,664835
 boaster_atc_wide,bench_hit_latency_cycles,5
 boaster_atc_wide,bench_hit_lookups_pct,100
-boaster_atc_wide,cell_area_um2,10021.8
+boaster_atc_wide,cell_area_um2,9994.87
 boaster_atc_wide,core_area_um2,28089.4
 boaster_atc_wide,die_area_um2,31255
-boaster_atc_wide,excepted_endpoints,30044
+boaster_atc_wide,excepted_endpoints,30046
 boaster_atc_wide,exceptions,15
-boaster_atc_wide,hold_slack_ns,0.006531
+boaster_atc_wide,hold_slack_ns,0.006406
 boaster_atc_wide,max_delays_ns,1.176
 boaster_atc_wide,period_ns,1.176
-boaster_atc_wide,power_mw,57.2234
-boaster_atc_wide,setup_slack_ns,0.073983
-boaster_atc_wide,synth_cells,48333
-boaster_atc_wide,timed_endpoints,72139
-boaster_atc_wide,wire_length_um,599702
+boaster_atc_wide,power_mw,57.2083
+boaster_atc_wide,setup_slack_ns,0.090237
+boaster_atc_wide,synth_cells,48568
+boaster_atc_wide,timed_endpoints,72144
+boaster_atc_wide,wire_length_um,628236
