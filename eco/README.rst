@@ -234,3 +234,15 @@ nets (``patch_spec.tcl``) and the script that puts each on a spare (``patch.tcl`
 holds every other wire (``route*.tcl``, ``held_def.py``); the check and finish stages; and the bench
 targets. They are described in *Boaster-ATC Specification*, section Revision C, and the runs in
 ``runs/revc.rst``.
+
+Early reset
+-----------
+
+``eco/reset/`` holds the early reset of revision C: the RTL patch, applied after revision C's, which
+resets the stream slices' ready flops one ``clk`` edge ahead of the rest of the domain, and the
+testbench and model patches of the run ``+test=reset_ports`` (*Boaster-ATC Specification*, sections
+Resets and Revision C). Revision C's RTL and bench in ``build/revc/source`` carry them. Since the
+stages of ``make revb-eco``, ``make spares`` and ``make revc-eco`` implement revision C's RTL without
+the early reset, they stay here outside the build and CI and build runs 36, 37 and 41 at commit
+4054747; naming one of their goals in a later checkout stops make. The wide derivative lays out
+revision C's RTL with the early reset from synthesis (``flow/wide.mk``).

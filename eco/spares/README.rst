@@ -5,7 +5,9 @@ Revision B's tape-out database is run 36's final database with spare cells added
 own, so that revision C can be made from them as a metal-only ECO. It is the database that
 ``signoff/boaster_atc_revb.toml`` signs off, that revision B's own checks read and that goes to the
 top. ``make spares`` builds it in ``build/spares`` from ``build/revb/results/revb_final``, which it reads
-where it stands and never rebuilds.
+where it stands and never rebuilds, at commit 4054747; later checkouts leave it outside the build,
+since revision C's RTL there carries the early reset. The placement code (``plan.tcl``,
+``cells.tcl``) and ``make spare-report`` also serve the wide derivative's spares.
 
 Clusters
 --------
