@@ -9,8 +9,10 @@ after those fixes, E1 to E6 in the plan of the kit-update ECO, after the frozen 
 sign-off, P1 to P8 in the plan for the releases after 1.0 (the clock tree at the slow corner
 and the 900 MHz speed grade), B1 to B8 in the plan of revision B, the 48-bit address check made
 by functional ECO, C1 to C8 in the plan of release 1.4, spare cells in revision B's database and
-revision C by metal-only ECO, and W1 to W5 in the plan of release 1.5, the wide derivative. A bench run is named by its plusargs, a protocol model by its name in
-*Boaster-ATC Protocol Models*, and a synthesis or layout result by its record in runs/.
+revision C by metal-only ECO, W1 to W5 in the plan of release 1.5, the wide derivative, and X1 to X3
+in revision C's early reset, X1 being the fault that it mends. A bench run is named by its plusargs,
+a protocol model by its name in *Boaster-ATC Protocol Models*, and a synthesis or layout result by
+its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +454,31 @@ revision C by metal-only ECO, and W1 to W5 in the plan of release 1.5, the wide 
        above its pins, out of the tracker's region.
      - The specification's region table (slices 58.2% from the netlist, 48.2% placed);
        ``make wide-floorplan`` (pin sides and order) and ``wide-floorplan-bad``
+   * - X1
+     - ``rst_n`` falls between edges E and E + 1 while every input offers a word. The slices' ready
+       flops reset with the rest of the domain on E + 3, so the readies are still high before it: a
+       word transfers on the edge on which the logic behind the port resets, and the output slices
+       load a new word on that edge while their valid falls.
+     - serious
+     - The early reset: the slices' ready flops reset on the synchronizer's output, and the rest of
+       the domain one edge later, ending on the same edge; each slice's output load is gated off by
+       the domain's reset. Revision C's RTL carries it, and the wide derivative's run 44 is laid out
+       with it.
+     - ``+test=reset_ports``, and ``make revc-reset-unmended-bad`` on the RTL without it (*Early
+       reset*)
+   * - X2
+     - ``rst_n`` low on a single sampled edge, below the minimum length. Without the early reset it
+       reset the whole domain for one edge; with it only the readies fall for one cycle, the domain
+       and its tracker are not reset, and an endpoint that resets its ATS state with ``rst_n`` leaves
+       the tracker's entries waiting for completions that never come.
+     - minor
+     - No change: the minimum length of four edges stands, and the specification states that a
+       shorter pulse can leave the domain out of reset.
+     - None: every bench reset is at the minimum length or longer
+   * - X3
+     - The ports are ready 259 ``clk`` cycles after ``rst_n`` rises only when the synchronizer takes
+       the rise on the first edge; when it resolves late they are ready one cycle later, and the
+       documents gave only 259.
+     - minor
+     - The specification and the interface give 259 or 260, as they give E + 4 or E + 5 for the fall.
+     - None in simulation, which shows no metastability; ``+test=reset_ports`` checks 259

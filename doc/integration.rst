@@ -120,8 +120,9 @@ Invalidate Requests do not hold back completions
     and an invalidation can wait for the Translation Completion of an entry that it made stale.
     PCIe ordering does not let a completion pass a posted request, so an endpoint that kept
     completions behind queued Invalidate Requests would deadlock. ``ep_tcpl_ready`` is high
-    whenever the block is out of its reset state, and the block accepts a completion and an
-    Invalidate Request in either order.
+    whenever the block is out of its reset state, but for the cycle before a ``clk`` reset acts in
+    a database with the early reset, and the block accepts a completion and an Invalidate Request
+    in either order.
 
 Invalidate Completions follow earlier translated accesses
     The block sends an Invalidate Completion only after every translated request that could use

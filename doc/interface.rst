@@ -678,9 +678,9 @@ ports a ``clk`` reset has these outcomes:
    * - ``eng<n>_req_``, ``ep_tcpl_``, ``ep_inv_``
      - Ready can stay high on the three ``clk`` edges after ``rst_n`` falls (four when the
        synchronizer loses the first), and a word taken on them is dropped with the reset. From the
-       edge on which the reset acts until the tag walk ends, ready is low. The walk ends 259 ``clk``
-       cycles after ``rst_n`` rises, and a transfer offered in the first cycle in which ready is high
-       again is taken as usual.
+       edge on which the reset acts until the tag walk ends, ready is low. Ready is high again 259
+       ``clk`` cycles after ``rst_n`` rises (260 when the synchronizer takes the rise late), and a
+       transfer offered in the first cycle in which ready is high again is taken as usual.
    * - ``eng<n>_flt_``, ``xlt_``, ``ep_treq_``, ``ep_icpl_``
      - Valid falls on the edge on which the reset acts, and a word not taken on that edge is lost.
        The data holds its last word on that edge and while valid stays low.

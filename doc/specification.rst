@@ -463,7 +463,8 @@ synchronizer's output itself.
 
 The reset state of the ``clk`` domain is ``rst`` or the tag walk that follows it.
 The engine and endpoint ports become ready 259 ``clk`` cycles after ``rst_n`` rises (two in the
-synchronizer, 256 of walk and one to load the ready registers). The APB side sees the end of the
+synchronizer, 256 of walk and one to load the ready registers), or 260 when the synchronizer takes
+the rise one edge late. The APB side sees the end of the
 reset state about two ``clk`` and two ``apb_pclk`` cycles later, so an APB access just after the
 walk can still complete with PSLVERR.
 
@@ -509,7 +510,9 @@ Minimum lengths
      - ``apb_pclk``
 
 With k edges of ``rst_n`` low, ``rst`` acts on k - 1 edges, or on k - 2 when the synchronizer loses
-the first, so four edges give at least two. Where ``rst`` is the synchronizer's output, it acts on
+the first, so four edges give at least two. A shorter ``rst_n`` is not allowed: one sampled edge low
+drops the readies for one cycle and leaves the rest of the domain, the tracker included, out of
+reset. Where ``rst`` is the synchronizer's output, it acts on
 one edge more. One edge of internal reset is enough, because all state of the domain resets in that
 edge, and the pipeline, slices and buffers need no cycles to drain. The tag walk is started by the
 internal reset and counts its 256 cycles on its own, so it does not depend on the length of
