@@ -136,6 +136,19 @@ the final netlist's equivalence with revision C's RTL. ``make revision-c-checks`
 pipeline model copies of revisions B and C and their failing copies, the random test, the tests and
 seeds that must fail on revision B, the stale mutant and ``revc-reset-unmended-bad``.
 
+Clean rebuild
+-------------
+
+``make signoff`` in a clean clone of commit 303f137, with an empty build folder, ran uninterrupted in
+61.6 minutes and exited 0 with 21 parts passing: the four builds (the wide derivative's final DEF
+equal byte for byte to run 44's), the frozen, ECO and 900 MHz DEFs against
+``released_defs.sha256`` with the record check's failing inputs refused, SIGNOFF PASS for the frozen
+layout (28 checks), the ECO (29), the grade (28) and the wide derivative (28), the own-check groups,
+the four hand-offs and ``revision-c-checks``. The lock check is not applicable in a clone outside the
+project's folder, and passes in it. CI (``.ci/run``) in a fresh clone of b2cb5c2 with an empty HOME
+passed 10 of 10 steps in 12.9 minutes; a first CI run of this work was spoiled by the processes of a
+killed earlier run writing into the same clone path, and is not counted.
+
 Not done
 --------
 
